@@ -1,0 +1,163 @@
+Dravite-VQE design review
+=========================
+
+The architecture and the sign-off limits were reviewed before any design work.
+Rows DR-1 to DR-11 are the findings of that review, and rows SR-1 to SR-3 the
+cases of the second review of the plan. Every fix is in Dravite-VQE plan and
+Dravite-VQE interface as they stand. Runs marked "not run yet" belong to a later
+stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - ``rec_tready`` held low over the end of a tile row. Blocks 4j to 4j+4
+       start while earlier records are still about 14 cycles from the queue,
+       block 4j+3 brings two records, and five records meet four entries, so
+       one is lost.
+     - high
+     - A block reserves one credit per record (two when it completes a tile)
+       before its searches start, and a credit returns when its record leaves.
+     - ``test=stalls seed=1`` and ``seed=2``, random ``rec_tready`` stalls over
+       tile-completing blocks, records checked one by one against the
+       reference model
+   * - DR-2
+     - UHD's 135 block rows leave 3 rows below the last full tile row, which
+       never reach row 4t+3. Their tiles send no record, ``rec_tlast`` never
+       comes and the entries leak into the next frame. The first frame after
+       reset adds to unknown tile entries, and block row 0 takes the last
+       frame's vectors as upper neighbours.
+     - high
+     - Frame size registers latched per frame. The first block of a tile writes
+       its entry. A tile completes at row 4t+3 or the last row, and at column
+       4u+3 or the last column. ``rec_tlast`` marks the frame's last record. A
+       neighbour outside the frame is absent.
+     - ``test=small`` (7x6 and 1x1 blocks, two frames back to back),
+       ``test=core_reset`` (reset in mid-frame, then a full frame), gate-level
+       runs from random starts (not run yet)
+   * - DR-3
+     - The plan's registers already take about 11 cycles after the last window
+       read. One more stage for the minimum, a table read across the die or a
+       wide multiply gives 16 or 17 against the limit of 16.
+     - medium
+     - N, m and X are ready before the encoded search ends, and the sixteen
+       candidate errors are formed during it on one multiplier. Tables are
+       copied into the core and an empty queue is bypassed. The tail is the
+       minimum, the coherence index and a 16-to-1 select, 12 cycles in all.
+       The latency starts at the last search cycle as defined.
+     - ``test=workload``, ``FIGURE record_latency_cycles`` held to 16 by the
+       locked goal
+   * - DR-4
+     - At power-up the gate enables are unknown and the reset clears them at
+       the first edge, so lanes, aligner and pooling get no clock while in
+       reset. Pooling's record valid stays unknown and ``rec_tvalid`` goes
+       unknown, or a random valid pushes a false tile record.
+     - high
+     - Every clock gate is forced open while its domain's synchronized reset is
+       asserted. Reset pins are held low for at least two cycles.
+     - four-state simulation after reset (not run yet), gate-level runs from
+       random starts and all ones (not run yet)
+   * - DR-5
+     - ``core_rst_n`` falls 300 ps after edge n while a beat is offered and
+       taken. The ready flop clears only at edge n+1, where the DMA completes a
+       handshake into cleared pointers and the beat is lost. ``axil_awready``
+       and ``axil_wready`` behave the same, and the write gets no response.
+     - medium
+     - Ready and valid outputs are gated by the domain's synchronized reset.
+       With the clocked assertion of SR-1, no handshake completes from the
+       second edge after the pin is sampled low.
+     - ``test=core_reset`` and ``test=ctrl_reset``, with assertions that no
+       handshake completes in reset and an access in the first cycle after
+       each reset ends
+   * - DR-6
+     - In shift a lane's enable flop is a scan flop holding passing chain bits.
+       With the gate's test enable tied low the lane clock pulses only when
+       that bit is 1, and its chain segment drops bits.
+     - medium
+     - ``scan_en`` drives the test enable of every clock gate.
+     - CI floorplan and scan check (test enable pins), scan shift simulation on
+       the stitched netlist (not run yet)
+   * - DR-7
+     - An inferred gate in the structural error unit at (60, 30) hangs from a
+       lane-column gate at x = 135. Its root-to-gate path is 57.5 um on M6-M7
+       and 75 um of leaf net, 43% against the 90% rule.
+     - high
+     - One level of gating. Every gate sits beside its unit on the M6-M7 trunk,
+       synthesis infers no gates, and register enables stay in logic.
+     - clock-trunk report on the routed database (not run yet)
+   * - DR-8
+     - The window banks' branch runs 147.5 um of trunk, a gate and 134 um back
+       west, about 320 ps against 212 ps for a middle lane. That is about
+       108 ps of skew, or about 349 ps of insertion once padded.
+     - high
+     - Gates beside their units, a budget of 130 ps trunk, 50 ps gate and
+       120 ps leaf, and SLVT clock buffers and gates allowed.
+     - clock report after the clock tree and after routing, skew at most 80 ps
+       and insertion at most 350 ps at SS aged (not run yet)
+   * - DR-9
+     - 909 ps less 27 ps uncertainty, 93 ps clock-to-output, 20 ps setup and
+       28 ps clock OCV leaves 741 ps. 80 ps of skew takes it to 661 ps, or
+       605 ps of SS logic after the derate, and stages sized to 680 ps miss by
+       up to 80 ps.
+     - medium
+     - Stages are sized to about 600 ps of SS logic and wire, with up to 40 ps
+       of skew between related registers and a reserve for the full 80 ps.
+     - placed timing at SS aged within 5% of the period before the floorplan
+       is frozen, then the sign-off slack check
+   * - DR-10
+     - The size check's ceiling of 100,000 cells passes a design far above the
+       50,000-cell estimate.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings alone
+       move the count by half. The size is held by setting ``LANES`` nearest
+       50,000 cells at the first synthesis, and the count is recorded.
+     - first synthesis row of the run table, the size check
+   * - DR-11
+     - The sign-off skew and insertion figures are reported but no goal holds
+       them, so 108 ps of skew would sign off.
+     - medium
+     - None to the limits. Those figures count only the registers and not the
+       SRAM clock pins, so the project's clock report holds skew to 80 ps and
+       insertion to 350 ps, and a miss stands on the pending list.
+     - clock report in the full sign-off run (not run yet)
+   * - SR-1
+     - ``core_rst_n`` falls 100 ps before edge n. An asynchronously asserted
+       reset reaches some flops' synchronous-reset inputs before edge n and
+       others after it, so the block counts clear at edge n while the record
+       queue keeps its entries. The gated ``win_tready`` also falls inside the
+       DMA's setup window, and the DMA can count a beat that was never taken.
+     - high
+     - The pin is sampled as data by a two-flop synchronizer, so assertion and
+       release are both clocked. A handshake can still complete at the first
+       edge after the pin is sampled low, and none from the second.
+     - ``test=core_reset`` and ``test=ctrl_reset``, placed timing with the
+       reset timed as an ordinary synchronous path
+   * - SR-2
+     - FRAME_SIZE is written for the next frame while the last block row is
+       searched. With the register used directly, the blocks in flight take
+       the new width, the last tile never completes and ``rec_tlast`` never
+       comes. A copy taken at the next frame's first beat instead changes the
+       tables of the last block, which is still being scored.
+     - high
+     - The frame size and both tables are copied into the core at the first
+       source-search cycle of the frame's first block, and every block carries
+       its own flags and products.
+     - ``test=midwrite`` (writes in mid-frame, effective from the next frame),
+       ``test=small`` (two frames back to back)
+   * - SR-3
+     - A core reset in mid-frame clears the strip and block counts while the
+       DMA and the reconstruction loop go on from the middle of the frame. The
+       engine takes their next beats as a frame start and scores misaligned
+       data.
+     - high
+     - After power-up and every core reset the core waits with both input
+       readies low for COMMAND.START, and software first puts both sources at
+       the start of the same frame.
+     - ``test=core_reset`` (reset at a frame boundary and in mid-frame, START,
+       a full frame checked against the reference model)

@@ -1,0 +1,847 @@
+Dravite-VQE plan
+================
+
+Dravite-VQE scores every encoded 16x16 block of a picture against its source
+block. For each block we run two full searches over a +/-8 window, one in the
+previous source frame with the current source block and one in the previous
+encoded frame with the current encoded block. The minimum SADs and their
+vectors, a structural error of the block and two weights give a weighted block
+error. That error leaves at once as a 64-bit record for the rate controller,
+and it is pooled into 64x64-pixel tiles and a frame score for the operator's
+monitor.
+
+The design is one flat level, ``dravite_vqe``, with the core on ``core_clk``
+(1.1 GHz, 909.1 ps) and the register bank on ``ctrl_clk`` (550 MHz, 1818.2 ps).
+Every ``ctrl_clk`` rising edge is a ``core_clk`` rising edge, so the two domains
+are timed together and no synchronizer sits between them. It holds seven
+single-port SRAMs. The ports, streams, records and registers are specified in
+Dravite-VQE interface. The customer's targets are in Dravite-VQE requirements,
+section Targets, and the review findings with the runs that cover them are in
+Dravite-VQE design review.
+
+The size parameter ``LANES`` (default 17, legal 17 to 24) sets the number of SAD
+lanes. Everything below holds for every legal value unless a value is named.
+
+
+Algorithm
+---------
+
+All arithmetic is on unsigned integers unless a quantity is called signed, and
+every division is a floor. The reference model computes exactly these integers,
+and the records must match it bit for bit.
+
+Frames and blocks
+~~~~~~~~~~~~~~~~~
+
+A frame is W x H blocks of 16x16 pixels, with W and H from 1 to 256 (UHD is 240
+by 135). Block (c, r) is in block column c and block row r. Pixels are 8-bit
+unsigned. The frame-fetch DMA pads the picture edges, so every block gets a full
+window and all 289 offsets are searched. The engine never looks at picture
+borders.
+
+Search
+~~~~~~
+
+The source search compares the current source block s[y][x] with the previous
+source frame. The encoded search compares the current encoded block e[y][x]
+with the previous encoded frame. Both use the same rules.
+
+- The window w[i][j] (i, j = 0..31) covers rows 16r-8 to 16r+23 and columns
+  16c-8 to 16c+23 of the padded previous frame. Columns j < 16 come from strip
+  c and columns j >= 16 from strip c+1.
+- Offset index o runs from 0 to 288, with oy = o div 17 and ox = o mod 17. The
+  vector of offset o is (ox-8, oy-8).
+- SAD(o) is the sum over y, x = 0..15 of abs(cur[y][x] - w[y+oy][x+ox]). It is
+  16 bits wide, at most 65,280, and never overflows.
+- The best match is the offset with the smallest key SAD(o)*512 + o, compared
+  as one 25-bit unsigned number. That is the smallest SAD, and among equal SADs
+  the smallest o, which means the smallest dy and then the smallest dx.
+
+The source search gives the minimum Ss and the vector (sx, sy). The encoded
+search gives Se and (ex, ey). Vectors run from -8 to 8 and are carried as
+offsets +8 (0 to 16, five bits). Note that Se enters no result: the encoded
+search contributes only its vector.
+
+Structural error
+~~~~~~~~~~~~~~~~
+
+The structural error compares the current source block s with the current
+encoded block e. Sub-block k (k = 0..3) is the 8x8 quarter with
+k = 2*(y >= 8) + (x >= 8).
+
+- D_k is the sum of (s - e) over the sub-block, signed.
+- Q_k is the sum of (s - e) squared.
+- P_k is the sum of s squared.
+- A_k = Q_k - floor(D_k * D_k / 64), which is never negative.
+- A = A_0 + A_1 + A_2 + A_3 and P = P_0 + P_1 + P_2 + P_3.
+- N = floor(65536 * A / (A + P + 1024)), from a serial restoring divider.
+
+Weights and the weighted error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The masking index is m = min(15, ((abs(sx) + abs(sy)) >> 1) + (Ss >> 12)).
+
+The coherence index compares the encoded vector with the source vector and with
+the encoded vectors of the left and upper neighbours.
+
+- d_self = abs(ex - sx) + abs(ey - sy).
+- The left neighbour is block (c-1, r) and is present when c > 0. The upper
+  neighbour is block (c, r-1) and is present when r > 0. Both belong to the same
+  frame. A neighbour outside the frame is absent, whatever a buffer holds.
+- For a present neighbour n, d_n = abs(ex - ex_n) + abs(ey - ey_n). d_nb is the
+  minimum over the present neighbours, or 0 when none is present.
+- h = min(15, (d_self + d_nb) >> 1).
+
+Two tables of sixteen 8-bit weights in units of 1/64, Wm for masking and Wc for
+coherence, come from the registers. The weighted block error is then:
+
+- X = N * Wm[m] (24 bits).
+- E = min(65535, (X * Wc[h]) >> 12).
+
+We form E in an order that keeps the record latency short (DR-3). N, m and X are
+ready before the encoded search ends. During the encoded search one multiplier
+forms the sixteen candidates E_k = min(65535, (X * Wc[k]) >> 12), k = 0..15.
+After the last pass only the minimum, the index h and a 16-to-1 select remain.
+
+Pooling
+~~~~~~~
+
+Tile (u, t) holds the blocks with c from 4u to 4u+3 and r from 4t to 4t+3, fewer
+at the right and bottom edges (UHD's bottom tiles are 64x48 pixels). The tile
+error is the sum of E over its blocks.
+
+- A tile is complete at its block with (r mod 4 = 3 or r = H-1) and
+  (c mod 4 = 3 or c = W-1).
+- The tile buffer entry u holds the running sum and block count of tile column u
+  in the current tile row. The first block of a tile (c mod 4 = 0 and
+  r mod 4 = 0) writes the entry, and later blocks add to it, so no entry is
+  read before it is written in the same frame.
+- The frame score is the sum of E over the frame.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Quantity
+     - Range
+     - Width
+   * - SAD(o), Ss, Se
+     - 0 to 65,280
+     - 16 bits
+   * - search key
+     - SAD(o)*512 + o
+     - 25 bits
+   * - D_k
+     - -16,320 to 16,320
+     - 15 bits, signed
+   * - Q_k, P_k, A_k
+     - 0 to 4,161,600
+     - 22 bits
+   * - A, P
+     - below 2^24
+     - 24 bits
+   * - N
+     - 0 to 65,535
+     - 16 bits
+   * - m, h
+     - 0 to 15
+     - 4 bits
+   * - Wm[k], Wc[k]
+     - 0 to 255, unit 1/64
+     - 8 bits
+   * - X
+     - below 2^24
+     - 24 bits
+   * - X * Wc[h]
+     - below 2^32
+     - 32 bits
+   * - E
+     - 0 to 65,535
+     - 16 bits
+   * - tile error
+     - at most 16 x 65,535
+     - 20 bits, sent as 32
+   * - frame score
+     - at most 65,536 x 65,535
+     - 32 bits, never overflows
+
+
+Memories
+--------
+
+Seven SRAMs, each behind its own wrapper, hold the windows, the current blocks,
+the row above and the tile sums. Every macro reads in one cycle (data after the
+rising edge that samples ``ce_in`` high), writes full words, and makes one
+access per cycle. The macros ship a typical timing view only, so they carry a
+10% derate at every corner and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Role
+     - Macro
+     - Words x bits
+     - Contents
+   * - window banks S0, S1, E0, E1
+     - ``fakeram_256x128``
+     - 256 x 128
+     - One word is one row of one strip (16 pixels). A strip is 32 words, so a
+       bank holds eight strips and a frame type has sixteen strip slots.
+   * - block buffer
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - One word is a source row and the same encoded row, as in a current-block
+       beat. Four slots of 16 rows.
+   * - row-above buffer
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Entry c holds the encoded vector of the latest block in column c.
+   * - tile buffer
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - Entry u holds the running sum and count of tile column u (entries 0 to
+       63 are used).
+
+Window banks
+~~~~~~~~~~~~
+
+The window buffer keeps each previous frame as vertical strips of 16 columns by
+32 rows, cut at columns 16k-8. The window of block column c is then exactly
+strips c and c+1, and the next block reuses strip c+1 and needs one new strip of
+each frame type.
+
+Strips are numbered by a sequence count s that starts at 0 at START and runs on
+across frames, counting each type's strips in stream order. Source strip s and
+encoded strip s carry the same number.
+
+- Strip s goes to bank (s mod 2) of its type (S0 or S1, E0 or E1), slot
+  (s div 2) mod 8, word slot*32 + row.
+- Block (c, r) of a frame whose first strip has the number b0 uses strips
+  s = b0 + r*(W+1) + c (left) and s+1 (right). The two lie in different banks,
+  and the aligner puts the left strip first.
+
+Block buffer
+~~~~~~~~~~~~
+
+Block n, counted from START, uses slot n mod 4, with word slot*16 + row. Bits
+127:0 of a word are the source row and bits 255:128 the encoded row. A block's
+slot is free from the cycle after its last search cycle.
+
+Row-above and tile buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For block (c, r) the weighting unit reads entry c of the row-above buffer (only
+when r > 0) and then writes the block's own encoded vector there. The left
+neighbour's vector is held in a register. The pooling unit does one
+read-modify-write of tile entry c >> 2 per block, or a plain write for the
+first block of a tile. Neither buffer is read before it is written in the same
+frame, so their power-up contents never reach a result.
+
+
+Search schedule
+---------------
+
+Passes
+~~~~~~
+
+A search is split into P = ceil(289 / LANES) passes. In pass p, lane i scores
+the offset o = p*LANES + i, and a lane whose o is above 288 is idle in that
+pass.
+
+- yfirst(p) = floor(p*LANES / 17) and ylast(p) = floor(min(p*LANES + LANES - 1,
+  288) / 17).
+- The pass lasts len(p) = 16 + ylast(p) - yfirst(p) cycles.
+- In pass cycle t (0 to len(p)-1) window row yfirst(p) + t is read from both
+  banks of the search's frame type, and for t < 16 block row t is read from the
+  block buffer.
+- Lane i has the tap j = oy - yfirst(p), which is 0, 1 or 2. It accumulates in
+  pass cycles t = j to j+15, on block row t-j (the block row delayed by j
+  cycles) and window columns ox to ox+15.
+
+With 17 lanes every pass is 16 cycles, lane i has ox = i and j = 0, and pass p
+scores vertical offset p. We specialise that mapping in the RTL without a column
+select, and use the general per-pass column and tap select for the other values.
+
+.. list-table:: Passes and cycles (bubbles at their maximum of 16 per block)
+   :header-rows: 1
+   :widths: 12 12 36 20 20
+
+   * - LANES
+     - P
+     - Pass lengths
+     - Cycles per search
+     - Cycles per block
+   * - 17
+     - 17
+     - 17 x 16
+     - 272
+     - 560
+   * - 18
+     - 17
+     - 16 x 17, 1 x 16
+     - 288
+     - 592
+   * - 19
+     - 16
+     - 14 x 17, 1 x 18, 1 x 16
+     - 272
+     - 560
+   * - 20
+     - 15
+     - 12 x 17, 2 x 18, 1 x 16
+     - 256
+     - 528
+   * - 21
+     - 14
+     - 10 x 17, 3 x 18, 1 x 16
+     - 240
+     - 496
+   * - 22
+     - 14
+     - 10 x 17, 3 x 18, 1 x 16
+     - 240
+     - 496
+   * - 23
+     - 13
+     - 8 x 17, 4 x 18, 1 x 16
+     - 224
+     - 464
+   * - 24
+     - 13
+     - 8 x 17, 4 x 18, 1 x 16
+     - 224
+     - 464
+
+The last pass of every value above 17 scores offset 288 alone, so it is 16
+cycles long.
+
+Block order
+~~~~~~~~~~~
+
+A block runs its source search (P passes) and then its encoded search (P
+passes). A search cycle is a cycle in which the window banks are read for a
+search. The last search cycle L of a block is the cycle of the last window-row
+read of its encoded search, that is the cycle in which that read's address and
+``ce_in`` are presented. The record latency is counted from L.
+
+The source search of block b starts in a cycle in which all of these hold:
+
+- the core is started and ENABLE is set;
+- all 16 rows of b are in the block buffer;
+- source strips c and c+1 of b's row are fully written;
+- the record queue has a free credit for each of b's records (one, or two when
+  b completes a tile);
+- the previous block's encoded search has issued its last read.
+
+The encoded search follows the source search directly, once b's encoded strips
+c and c+1 are fully written. The first source-search cycle of a frame's first
+block is the frame's latch point (Dravite-VQE interface, section Frame
+control).
+
+Block-buffer write bubbles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block buffer is read in pass cycles t < 16, so a current-block beat is
+written in a bubble. Before each pass, including the first pass of each search,
+one bubble cycle is inserted if a beat is held in the current-block input
+register, and none otherwise. The bubble reads no bank. When no search runs, a
+held beat is written in the next cycle. A block has 16 beats, so there are at
+most 16 bubbles per block, and the buffer never reads and writes in one cycle.
+
+Window fill and bank arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill stream alternates source and encoded strips, source first (Dravite-VQE
+interface, section Window fill). A fill beat of one frame type is written only
+in a cycle in which that type's banks are not read, which during a block is the
+other type's search or a bubble. Search reads therefore never wait for the
+fill, and a read and a write never meet on one bank.
+
+A source strip s can be written only when no block that still needs source
+strip s-16 (which shares its slot) is waiting for or running its source search.
+The same rule holds for encoded strips and the encoded search. Sixteen slots per
+type let the fill run well ahead when the current-block stream lags.
+
+In steady state each block brings one new strip of each type:
+
+- during block c's source search, encoded strip c+1 of the row is written,
+  which the block's own encoded search needs next;
+- during block c's encoded search, source strip c+2 is written, which block
+  c+1 needs for its source search.
+
+A block row starts with two strips of each type. After the last encoded search
+of the previous row, encoded strip 0 waits for the encoded banks and is written
+from L+1, and source strip 1 follows it in the stream. The first block of the
+row starts once source strip 1 is written, so a row start waits for the 64 fill
+beats of those two strips. No search runs in that gap, so the current-block
+beats that arrive in it are written without bubbles, and the row's first block
+then searches without any. A row start therefore costs 64 - 16 = 48 cycles in
+the reference model's schedule, which leaves out the input registers' latency,
+and about 50 cycles in the RTL.
+
+Record queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record queue has four entries. A block reserves one credit for each of its
+records before its searches start, and a credit returns when its record leaves
+``rec_``. Records still in the pipeline are counted, so no record is ever
+dropped however ``rec_tready`` behaves (DR-1). With the queue empty and
+``rec_tready`` high, the record register drives ``rec_`` directly. A block's
+tile record follows its block record, with no other record between them.
+
+
+Pipeline and latency
+--------------------
+
+A window row read in cycle t passes these registers, and the last row of a
+block's encoded search (t = L) gives its record in cycle L+12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Register or event
+   * - L
+     - last window-row read of the encoded search (address and ``ce_in``)
+   * - L+1
+     - SRAM read data
+   * - L+2
+     - read register beside each bank
+   * - L+3
+     - aligner output, left strip first
+   * - L+4
+     - copy of the window row per lane group
+   * - L+5
+     - sixteen absolute differences per lane
+   * - L+6
+     - 16-input adder tree
+   * - L+7
+     - accumulator, final SAD of each lane
+   * - L+8
+     - minimum over the lanes, first stage
+   * - L+9
+     - minimum, second stage, merged with the running minimum: Se, (ex, ey)
+   * - L+10
+     - coherence index h
+   * - L+11
+     - 16-to-1 select of E_h among the candidates
+   * - L+12
+     - record register, block record valid on ``rec_``
+
+The specification's limit is 16 cycles from L to the first cycle in which the
+block record is valid on ``rec_``, so the plan keeps four cycles in reserve.
+The figure holds when ``rec_tready`` is high and no earlier record is still
+waiting in the queue. The testbench prints the worst value of the sustained run
+as ``FIGURE record_latency_cycles`` and finds L from the ports through the
+slot-release rule of ``cur_tready`` (Dravite-VQE interface, section Flow
+control).
+
+The scoring units (structural error, weighting, pooling) work inside one clock
+enable window per block. It opens in the cycle before the block's first source
+search cycle and closes 48 cycles after its L, or later when the next block has
+started. Every piece of scoring work for a block finishes inside it: the sums
+and the division (taken from the first eight source passes, two columns per
+pass), the products, the row-above write, the block record, the tile
+read-modify-write, the tile record and the frame-done pulse.
+
+Each block carries its own flags (first and last of the frame, first of its
+tile, tile complete, neighbours present) and its own products through the
+pipeline, and every unit uses the frame size and tables of the shadow copy
+taken at the frame's latch point. A register write or the next frame's early
+beats therefore never change a block that has started.
+
+
+Throughput
+----------
+
+With 17 lanes both searches take 2 x 272 = 544 cycles of lane work, and the 16
+write bubbles bring a block to 560 cycles while searches run back to back. A
+block row start adds about 50 cycles, so a frame W blocks wide averages about
+560 + 50/W cycles per block, or 560.2 over a UHD row. The specification's limit
+is 640 cycles per block and UHD 50p leaves 679. For other lane counts the
+figure is the last column of the pass table plus about 50/W.
+
+The testbench prints ``FIGURE cycles_per_block`` from the sustained run as the
+mean spacing of the block records' first valid cycles, with both input streams
+always valid and ``rec_tready`` always high. With a constant latency that is
+also the mean spacing of the last search cycles.
+
+
+Timing
+------
+
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and a further 4% late
+derate on every cell for ageing (1.09 late in all). Hold is also checked at FF.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - core clock period
+     - 909.1
+   * - setup uncertainty
+     - -27
+   * - clock-to-output, aged
+     - about -95
+   * - setup, aged
+     - about -20
+   * - OCV on the unshared clock path
+     - about -30
+   * - skew between related registers
+     - up to -40
+   * - left for logic and wire, aged
+     - 697
+   * - the same before the 1.09 derate
+     - 639
+   * - stage size we design to
+     - 600
+
+We size every register-to-register stage to about 600 ps of SS logic and wire.
+The 39 ps kept back cover a pair of registers at the full 80 ps skew limit,
+which leaves 657 ps aged, or 603 ps before the derate (DR-9).
+
+- SRAM read data (218 ps typical, about 250 ps with the 10% model derate and
+  OCV, an estimate) is registered right beside each macro and goes nowhere else
+  in that cycle.
+- The window row leaves the aligner from a register, and each lane group gets
+  its own registered copy before the absolute differences. Synthesis must keep
+  these equal registers apart, because merged copies would form one heavily
+  loaded net that fans out to 272 difference inputs.
+- A lane has at least three stages (differences, tree, accumulate), and the
+  minimum over the lanes has two.
+- Each clock gate's enable is registered one cycle early by a flop placed
+  beside the gate.
+- Maximum transition at SS with ageing is 120 ps on data nets and 60 ps on clock
+  nets.
+
+The reset pins are asynchronous inputs, and their only load is the first flop
+of their own synchronizer. The path from each reset pin to that flop is the one
+timing exception of the reset scheme (a false path), because the two-flop
+synchronizer resolves the pin and everything after it is timed as an ordinary
+synchronous path.
+
+Long paths are fixed in the RTL before the floorplan is frozen.
+
+
+Clocking
+--------
+
+The ``core_clk`` pin sits at the middle of the south edge. Its trunk runs north
+on M7 and east and west on M6 to the clock gates. Gating has one level: every
+gate hangs from the trunk and is placed beside the unit it clocks, no gate sits
+below another, and synthesis infers no further gates, so register enables stay
+in logic (DR-7). At least 90% of the routed length from the root to every clock
+gate is on M6 and M7. The leaf trees below the gates stay shallow.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Gate
+     - Clocks
+     - Open while
+   * - one per SAD lane (``LANES`` gates)
+     - the lane
+     - a search runs
+   * - aligner
+     - the aligner and its registers
+     - a search runs
+   * - structural error, weighting, pooling
+     - each unit, with its SRAM
+     - the scoring window is open
+   * - register bank (on ``ctrl_clk``)
+     - the configuration registers
+     - a register write is in progress
+   * - optional, one each for ``win_`` and ``cur_``
+     - the stream input register
+     - a beat can be taken
+
+Every gate is the ASAP7 integrated clock gate behind the ``vqe_clock_gate``
+wrapper. Its enable is forced open while its domain's synchronized reset is
+asserted, so every gated register sees its reset edges (DR-4), and its test
+enable is ``scan_en``. The scheduler, the record queue, the window and block
+buffers and the reset synchronizers are not gated. The two input-register gates
+are kept for the idle figure and are built only if it needs them.
+
+.. list-table:: Clock tree budget at SS with ageing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - ps
+   * - trunk, root to gate
+     - 130
+   * - clock gate
+     - 50
+   * - leaf tree, gate to sink
+     - 120
+   * - insertion delay, planned
+     - 300
+   * - insertion delay, the specification's limit
+     - 350
+   * - skew, the specification's limit
+     - 80
+
+Clock buffers and clock gates may be SLVT to meet these budgets (DR-8). The SRAM
+clock pins are sinks of the register tree of their unit and are balanced with
+its registers. ``ctrl_clk`` has its own small tree with its one gate, balanced
+to ``core_clk`` because the two domains exchange data every cycle, and its sinks
+are held to the same 80 ps skew against the ``core_clk`` sinks. The sign-off
+skew and insertion figures count registers only, so the project's own clock
+report measures skew and insertion over every sink of both clocks, SRAM clock
+pins included, and the trunk's layer share (DR-11). It runs after the clock
+tree and after routing.
+
+
+Resets
+------
+
+Each reset pin is passed as data through a two-flop synchronizer in its own
+domain (``vqe_reset_sync``, plain flops without an asynchronous reset). Both the
+assertion and the release of the reset are therefore clocked (second review,
+case 1). The synchronizer output ``rst`` is the only reset that the logic sees,
+and it acts in three ways, all from the same clock edge:
+
+- it is the synchronous reset of every flop of its domain, so every functional
+  register can become a scan flop;
+- it forces every clock gate of its domain open;
+- it gates the domain's ready and valid outputs combinationally.
+
+A pin must be held low for at least two cycles of its clock, so every register
+sees at least two reset edges. The pin-level timing, and what a reset of one
+domain alone does, are specified in Dravite-VQE interface, section Resets.
+
+
+Scan
+----
+
+Scan has 16 chains and shifts at 100 MHz on both clocks. Chains 0 to 14 hold
+the ``core_clk`` flops and chain 15 holds the ``ctrl_clk`` flops, so no chain
+mixes the two domains. The core chains differ in length by at most one flop.
+
+- Flops are swapped to scan flops after the floorplan and stitched by location
+  after the first global placement.
+- The four reset synchronizer flops stay off the chains, so no chain ends on a
+  synchronizer's first stage. The SRAMs are not on the chains.
+- ``scan_en`` has its own buffer tree. It drives the scan enable of every scan
+  flop and the test enable of every clock gate, so no gate closes during shift
+  (DR-6).
+- Each ``scan_out`` bit is its chain's last flop ANDed with ``scan_en``, so the
+  scan outputs are constant 0 in functional mode. In the RTL ``scan_out`` is
+  tied to 0 and ``scan_in`` is unread until the chains are stitched.
+- In the ``shift`` mode every port is held to a 3 ns budget at the 10 ns period.
+
+The floorplan and scan check in CI checks the chain count, that no chain mixes
+the domains, and that every clock gate's test enable is driven by ``scan_en``. A
+scan shift simulation on the stitched netlist shifts a pattern through every
+chain.
+
+
+Power
+-----
+
+Idle means that both input streams are stalled and the registers are set, with
+the core started and enabled. In idle the lanes, the aligner, the structural
+error unit, the weighting unit and the pooling unit are gated as a whole near
+the root, and the scoring window closes 48 cycles after the last block's L. The
+clock trunk, the scheduler, the record queue, the buffers' address logic, the
+stream input registers, the reset synchronizers and the register bank's ungated
+flops keep running. The SRAMs see ``ce_in`` low whenever they are not accessed.
+
+The specification's limit is idle standard-cell power at most 15% of the
+sustained figure. Both figures come from the same corner and parasitics, with
+activity from the testbench's idle run (``test=idle``) and sustained run
+(``test=workload``). If the first measurement misses, the stream input registers
+get their own gates.
+
+The power grid has M1 and M2 rails, M5 straps over the macro rows and M8 and M9
+straps for the supply. Static drop is at most 2% of the supply on each rail,
+with every SRAM taken as 3 mW and active every cycle (21 mW for the seven). The
+block is flat, so the whole 2% belongs to this level.
+
+
+Cells and layers
+----------------
+
+Standard cells are LVT, with SLVT on at most 25% of the cells. SLVT goes to
+timing repair on the critical paths (gate enables, lane trees, the minimum)
+and to the clock tree. The clock gate wrapper instantiates the LVT cell, and
+the flow may swap it to SLVT. RVT is not used. Signals are routed on M1 to M7,
+and M8 and M9 carry only power.
+
+
+Floorplan
+---------
+
+Area
+~~~~
+
+The cell area is not measured yet, so we estimate it from 50,000 cells at about
+0.155 um2 each, an ASAP7 mix with about one flip-flop (0.29 um2) in four cells
+and small gates around 0.11 um2. The outline is fixed at RTL freeze from the
+placed cell area, at 52% utilization of cells and macros together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - standard cells (estimate)
+     - 50,000
+     - 7,750
+   * - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 4
+     - 5,617.9
+   * - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 1
+     - 1,556.1
+   * - ``fakeram_256x64``, 16.72 x 42.0 um
+     - 1
+     - 702.2
+   * - ``fakeram7_128x64``, 16.72 x 21.6 um
+     - 1
+     - 361.2
+   * - cells and macros
+     -
+     - 15,987
+   * - core at 52% utilization
+     -
+     - 30,745
+
+A 3:2 rectangle of 30,745 um2 is 214.7 by 143.2 um, so the core is planned at
+about 215 by 143 um, long side east-west. The macros take 27% of it.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+    north
+    +---------------------------------------------------------------------+
+    | S0> chS <S1 | E0> chE <E1 | aligner |   lane array   | best  | <row |
+    |   window banks, 84 um tall | distrib |   17 lanes     | match | <tile| east:
+    |  (win_ west)               |         |                | weight|      |  rec_
+    |-----------------------------+---------+                | pool  |      |
+    | <block buffer>  structural  |scheduler|                | record|      |
+    |  (cur_ west)     error      |         |                |       |      |
+    +---------------- south: axil_, irq, clocks, resets, scan ------------+
+
+The layout follows the data flow from the west inputs to the east records.
+
+- The window banks are two facing pairs along the north-west, with their top
+  edges on the north side of the core. S0 and E0 are mirrored (pins east), S1
+  and E1 are in the north orientation (pins west), so each channel between a
+  pair takes both banks' pins and read registers. The group spans four banks
+  (66.9 um) and two channels of about 20 um, about 107 um of the width.
+- The block buffer sits at the south-west, mirrored so that its pins face east
+  toward the structural error unit.
+- The row-above and tile SRAMs sit on the east edge, pins facing west, beside
+  the weighting and pooling logic.
+- The aligner and its distribution registers sit east of the banks, followed by
+  the lane array, best match, weighting, pooling and record queue toward the
+  east edge.
+- The scheduler sits between the block buffer and the lane array, and the
+  register bank at the south near the AXI4-Lite pins.
+- Macros keep north or mirrored orientations, with no rotation. The gap between
+  two macros side by side is either nothing or at least 14 um, because narrower
+  row segments get no tap cells. The rows between the banks and the block
+  buffer below them (about 12 um at the estimated outline) run on past both
+  macros, so that gap needs no minimum.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west (M4)
+     - ``win_`` and ``cur_``
+     - 392
+   * - east (M4)
+     - ``rec_``
+     - 68
+   * - south (M5)
+     - ``axil_``, ``irq``, clocks, resets, ``scan_``
+     - 150
+
+The 392 west pins on 143 um need an average pitch of 0.36 um, about seven M4
+tracks.
+``core_clk`` sits at the middle of the south edge and ``ctrl_clk`` beside it.
+
+The floorplan, pin placement, grid and clock structure are scripts that find
+their objects by name pattern. We judge them from the first placement's
+congestion map and picture, and change them from what those show.
+
+
+Sizing
+------
+
+We estimate a lane at 1,700 to 2,000 cells and the rest of the design at 16,000
+to 20,000, so 17 lanes come near 50,000 cells. ``LANES`` is set at the first
+synthesis to the value whose cell count comes nearest 50,000, and the RTL must
+elaborate and pass its testbench at 17 and at 24.
+
+The first synthesis gave TBD-CELLS cells at LANES = 17.
+
+Note that more lanes are not always faster. At 18 lanes a pass spans two
+vertical offsets and lasts 17 cycles, so a block takes 592 cycles against 560
+at 17 lanes, and 19 lanes take 560 again. Every legal value meets the 640-cycle
+limit.
+
+
+Verification
+------------
+
+The self-checking testbench drives both input streams and the registers from
+the cases that the reference model writes, and checks every record against the
+model. Its runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it exercises
+   * - ``test=workload``
+     - sustained frames with real motion and a flat region for the tie rule,
+       the throughput and latency figures, and the activity for power
+   * - ``test=idle``
+     - streams stalled with the registers set, the activity for idle power
+   * - ``test=stalls`` with ``seed=1`` and ``seed=2``
+     - random stalls on all three streams, including ``rec_tready`` over
+       tile-completing blocks
+   * - ``test=small``
+     - frames of 7x6 and 1x1 blocks, and two frames back to back
+   * - ``test=core_reset``
+     - core reset at a frame boundary and in mid-frame, then START and a full
+       frame, with an access in the first cycle after the reset
+   * - ``test=ctrl_reset``
+     - control reset in mid-traffic, with an access in the first cycle after
+       the reset
+   * - ``test=axil``
+     - every register, strobes, responses, collisions and AW and W order
+   * - ``test=midwrite``
+     - register writes in mid-frame, effective from the next frame
+   * - ``test=errors``
+     - every framing error cause and its interrupt
+
+The same runs repeat on the synthesized and final netlists in sign-off. A short
+four-state simulation checks that no control output is unknown after reset, and
+a scan shift simulation covers every chain.

@@ -4,7 +4,7 @@
 
 // SAD LANES
 `ifndef VQE_LANES
-`define VQE_LANES 17
+`define VQE_LANES 18
 `endif
 
 `endif

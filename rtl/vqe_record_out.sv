@@ -31,8 +31,10 @@ module vqe_record_out (
 
   assign rec_tvalid = out_valid && !rst;
   assign rec_tdata = out_entry[63:0];
-  assign rec_tuser = out_entry[64];
-  assign rec_tlast = out_entry[65];
+  // The side-band bits are forced low without a record, so that they are
+  // never unknown after reset (the entry register itself has no reset).
+  assign rec_tuser = out_entry[64] && rec_tvalid;
+  assign rec_tlast = out_entry[65] && rec_tvalid;
   assign handshake = rec_tvalid && rec_tready;
   assign out_free = !out_valid || handshake;
 
@@ -48,6 +50,12 @@ module vqe_record_out (
 
   assign queue_pop = out_free && (queue_count != 2'd0);
   assign queue_push = push && !(out_free && (queue_count == 2'd0));
+
+  // Head code 3 never occurs, but it must read a defined entry so that the
+  // netlist and the RTL agree on every state.
+  logic [65:0] head_entry;
+
+  assign head_entry = queue_head[1] ? queue[2] : (queue_head[0] ? queue[1] : queue[0]);
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
@@ -75,7 +83,7 @@ module vqe_record_out (
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      out_entry <= queue[queue_head];
+      out_entry <= head_entry;
     end else if (out_free && push) begin
       out_entry <= push_entry;
     end

@@ -1,0 +1,67 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl; the design's files, libraries and constraints come
+# in through the SYNTH_* variables that the Makefile exports.
+SYNTH_EXE := gatesyn
+SYNTH_EFFORT := medium
+SYNTH_THREADS := 8
+synthesize = $(SYNTH_EXE) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# The log lines with the cell count, the estimated slack and the self-check of the
+# netlist against the design as read.
+synthesis_summary = grep -E "FLOW-040|PROOF-001" $(1)/synth.log
+
+# The reference for the equivalence check, from the same sources, without scan_out.
+reference = $(SYNTH_EXE) ref --top $(SYNTH_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+  $(foreach dir,$(SYNTH_INCLUDE),-I $(dir)) $(foreach define,$(SYNTH_DEFINES),-D $(define)) \
+  --remove-port scan_out --findings $(1)/reference_findings.txt -o $(1)/reference.v $(SYNTH_SOURCES) \
+  > $(1)/reference.log 2>&1
+
+# PLACE AND ROUTE
+# laypnr takes OpenROAD's command line and runs the stock flow as its OPENROAD_EXE.
+# PNR_SEED pins the placer's draw; the thread count is pinned for repeatable runs.
+PNR_EXE := /usr/local/bin/laypnr
+PNR_THREADS := 8
+PNR_SEED := 1
+flow_tool_settings = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_SEED=$(PNR_SEED)
+
+# EQUIVALENCE
+# $(call equivalence_check,FOLDER,NETLIST): the netlist against the RTL with scan_en
+# held at 0 and scan_out taken off both sides. Registers are free and compared once
+# settled (mode settled), because paired registers leave most of them without a
+# partner. eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with the inputs one level below.
+EQ_EXE := eqcheck
+EQ_WALL_S := 900
+define equivalence_check
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(SYNTH_DIR)/reference.v $(1)/in/ref.v
+	cp $(SYNTH_DIR)/reference.v.boxes $(1)/in/ref.v.boxes
+	cp $(2) $(1)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "mode: settled" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, ctrl_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQ_WALL_S)" \
+	  "threads: $(PNR_THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQ_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+endef
+comma := ,
+space := $(empty) $(empty)
+
+# SIMULATION
+SIM_EXE := poppy
+SIM_THREADS := 4
+simulate = $(SIM_EXE) sim --threads $(SIM_THREADS) $(1)

@@ -1,0 +1,63 @@
+export FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = dravite_vqe
+export DESIGN_NICKNAME = dravite_vqe
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the team's own synthesis step; the flow only reads it.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/dravite_vqe.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# The flow unsets SDC_FILE after synthesis; later steps read the source under this name.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+# scan_en stays free in every step of the flow, so the scan enable tree and the shift
+# paths get timing and hold repair; sign-off holds it by case analysis.
+export VQE_SCAN_EN_FREE = 1
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+export MACRO_MASTERS = fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# DFFHQx4 has no scan twin, so every register maps to DFFHQN and the scan swap finds
+# an SDFH of the same drive. The platform assigns this list itself, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# FLOORPLAN
+# Core 3:2, on the 2.16 um step at which the rows (0.27 um) and the M4 tracks
+# (0.048 um) meet. The window banks (84 um) above the block buffer (46.8 um), with
+# at least 14 um between, need 144.8 um of height. At 18 lanes the cells need more:
+# 155.52 um places them at 55% with the macros, which leaves room under 62% for the
+# clock tree and repair. The outline is fixed at RTL freeze.
+export CORE_WIDTH ?= 233.28
+export CORE_HEIGHT ?= 155.52
+export CORE_MARGIN_UM = 2.16
+export CORE_AREA := $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); \
+  printf "%.3f %.3f %.3f %.3f", m, m, m + $(CORE_WIDTH), m + $(CORE_HEIGHT) }')
+export DIE_AREA := $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); \
+  printf "0 0 %.3f %.3f", 2 * m + $(CORE_WIDTH), 2 * m + $(CORE_HEIGHT) }')
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,116 @@
+# CORNER
+# The derates depend on the corner. Sign-off names it in SIGNOFF_ROLE. A session that holds several
+# corners leaves it unset and takes the slow corner's derates everywhere, which is the pessimistic case.
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
+    set corner_role $::env(SIGNOFF_ROLE)
+}
+if {$corner_role ni {slow typical fast}} {
+    error "SIGNOFF_ROLE is $corner_role, not slow, typical or fast"
+}
+
+# CLOCKS
+# Both clocks run at the 100 MHz shift rate, in phase, and are timed together as in functional mode.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name ctrl_clk -period 10000 -waveform {0 5000} [get_ports ctrl_clk]
+set_clock_uncertainty -setup 27 [get_clocks {core_clk ctrl_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ctrl_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Ageing is applied as a multiplier on the OCV derate (1.05 x 1.04 = 1.092), slightly above the additive 1.09.
+if {$corner_role eq "slow"} {
+    set_timing_derate -late 1.092 -cell_delay
+} else {
+    set_timing_derate -late 1.05 -cell_delay
+}
+
+# The SRAMs have a typical view only, so they carry 10% at every corner, and ageing on top at the slow one.
+set sram_cells [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+if {$corner_role eq "slow"} {
+    set_timing_derate -late 1.144 -cell_delay $sram_cells
+} else {
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
+
+# TRANSITIONS
+set_max_transition 120 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# MODE
+# Shift mode holds scan_en high, which selects the scan input of every scan flop and forces every
+# clock gate open through its test enable.
+set_case_analysis 1 [get_ports scan_en]   ;# scan_en is high for the whole shift
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CORE_CLK INTERFACES
+set core_outside [at_mean_arrival core_clk]
+
+# window fill
+set window_inputs [get_ports {win_tdata* win_tvalid win_tlast win_tuser*}]
+set_input_delay {*}$core_outside -max 3000 $window_inputs
+set_input_delay {*}$core_outside -min 0 $window_inputs
+set_output_delay {*}$core_outside -max 3000 [get_ports win_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports win_tready]
+
+# current blocks
+set block_inputs [get_ports {cur_tdata* cur_tvalid cur_tlast cur_tuser*}]
+set_input_delay {*}$core_outside -max 3000 $block_inputs
+set_input_delay {*}$core_outside -min 0 $block_inputs
+set_output_delay {*}$core_outside -max 3000 [get_ports cur_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports cur_tready]
+
+# block records
+set record_outputs [get_ports {rec_tdata* rec_tvalid rec_tlast rec_tuser*}]
+set_output_delay {*}$core_outside -max 3000 $record_outputs
+set_output_delay {*}$core_outside -min 0 $record_outputs
+set_input_delay {*}$core_outside -max 3000 [get_ports rec_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports rec_tready]
+
+# scan chains, timed against core_clk for every chain because the two clocks are synchronous
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# CTRL_CLK INTERFACES
+set ctrl_outside [at_mean_arrival ctrl_clk]
+
+# registers
+set register_inputs [get_ports {axil_awaddr* axil_awprot* axil_awvalid axil_wdata* axil_wstrb* axil_wvalid
+    axil_bready axil_araddr* axil_arprot* axil_arvalid axil_rready}]
+set register_outputs [get_ports {axil_awready axil_wready axil_bresp* axil_bvalid axil_arready
+    axil_rdata* axil_rresp* axil_rvalid}]
+set_input_delay {*}$ctrl_outside -max 3000 $register_inputs
+set_input_delay {*}$ctrl_outside -min 0 $register_inputs
+set_output_delay {*}$ctrl_outside -max 3000 $register_outputs
+set_output_delay {*}$ctrl_outside -min 0 $register_outputs
+
+# interrupt
+set_output_delay {*}$ctrl_outside -max 3000 [get_ports irq]
+set_output_delay {*}$ctrl_outside -min 0 [get_ports irq]
+
+# RESETS
+# Each reset pin is asynchronous and is sampled as data by a two-flop synchronizer in its own domain.
+# The zero input delay only gives the pin an arrival that check_setup takes as clocked. The max delay
+# replaces its setup check with the functional bound, one period of that domain, and the hold check is dropped
+# because the synchronizer tolerates any arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 909.1 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
+set_max_delay 1818.2 -ignore_clock_latency -from [get_ports ctrl_rst_n]
+set_false_path -hold -from [get_ports ctrl_rst_n]

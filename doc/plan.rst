@@ -724,6 +724,16 @@ placed cell area, at 52% utilization of cells and macros together.
 A 3:2 rectangle of 30,745 um2 is 214.7 by 143.2 um, so the core is planned at
 about 215 by 143 um, long side east-west. The macros take 27% of it.
 
+The first synthesis at 18 lanes measured 7,802 um2 of standard cells, or
+16,039 um2 with the macros in the study, which at 52% gives 30,844 um2, close
+to the estimate. A 3:2 core of that area is 143.4 um tall, but the west column must
+hold a window bank (84 um) above the block buffer (46.8 um) with a channel of
+at least 14 um, 144.8 um in all. On a core of 220.32 by 146.88 um the 18 lanes
+placed at 62.5%, and a 226.8 by 151.2 um core congested (peak RUDY 106%) and
+missed timing by 18.5 ps (run records place-03 to place-05). The trial
+floorplan therefore uses a core of 233.28 by 155.52 um (3:2, 55.6% placed,
+run record place-06). The outline is fixed at RTL freeze from the placed area.
+
 Placement
 ~~~~~~~~~
 
@@ -732,7 +742,7 @@ Placement
     north
     +---------------------------------------------------------------------+
     | S0> chS <S1 | E0> chE <E1 | aligner |   lane array   | best  | <row |
-    |   window banks, 84 um tall | distrib |   17 lanes     | match | <tile| east:
+    |   window banks, 84 um tall | distrib |   18 lanes     | match | <tile| east:
     |  (win_ west)               |         |                | weight|      |  rec_
     |-----------------------------+---------+                | pool  |      |
     | <block buffer>  structural  |scheduler|                | record|      |
@@ -758,7 +768,7 @@ The layout follows the data flow from the west inputs to the east records.
 - Macros keep north or mirrored orientations, with no rotation. The gap between
   two macros side by side is either nothing or at least 14 um, because narrower
   row segments get no tap cells. The rows between the banks and the block
-  buffer below them (about 12 um at the estimated outline) run on past both
+  buffer below them (about 25 um in the trial floorplan) run on past both
   macros, so that gap needs no minimum.
 
 Pins
@@ -798,7 +808,19 @@ to 20,000, so 17 lanes come near 50,000 cells. ``LANES`` is set at the first
 synthesis to the value whose cell count comes nearest 50,000, and the RTL must
 elaborate and pass its testbench at 17 and at 24.
 
-The first synthesis gave TBD-CELLS cells at LANES = 17.
+The first synthesis gave 33,417 cells at LANES = 17 (run record synth-05),
+well under the estimate, because a lane came to about 1,150 cells. A study at
+other values gave 54,498 cells at 18 lanes, 58,479 at 20 and 67,461 at 24 (run
+records synth-02 to synth-04, with an earlier synthesis script). Above 17
+lanes every lane needs its own per-pass column and row-tap select, which adds
+about 1,300 cells a lane, so the count jumps between 17 and 18. We set
+``LANES = 18``, the value nearest 50,000 cells, and correct the planned size
+to about 60,000 cells: the flow's synthesis at 18 lanes gives 60,481 cells
+(synth-07). The die estimate above is updated to the floorplan in use.
+
+Note that at 18 lanes the engine is both larger and slower than at 17 (593
+against 561 cycles per block in the sustained run). The sizing rule asks for
+the value nearest the cell estimate, so we follow it and record the cost here.
 
 Note that more lanes are not always faster. At 18 lanes a pass spans two
 vertical offsets and lasts 17 cycles, so a block takes 592 cycles against 560

@@ -56,15 +56,25 @@
   int win_flip_tuser = -1;
   int unsigned win_random = 32'h1234_5678;
   int win_gap_left = 0;
+  int win_pause [int];                  // gap in cycles before a given beat, used once
+  int win_pause_left = 0;
   int win_accepted = 0;
   longint win_last_handshake = -1000;
+  longint win_taken_cycle [WIN_DEPTH];  // by beat index of the case
 
   always @(posedge core_clk) begin
     int next;
     bit present;
+    int unsigned random_state;
+    int gap_left;
+    int pause_left;
     next = win_next;
+    random_state = win_random;
+    gap_left = win_gap_left;
+    pause_left = win_pause_left;
     present = !win_tvalid || win_tready;
     if (win_tvalid && win_tready) begin
+      if (next < WIN_DEPTH) win_taken_cycle[next] = cycle;
       next++;
       win_accepted <= win_accepted + 1;
       win_last_handshake <= cycle;
@@ -76,7 +86,14 @@
     end
     win_next <= next;
     if (present) begin
-      if (next < win_limit && !take_gap(win_random, win_gap_left, win_gap_pct, win_gap_max, win_long_gap_permille)) begin
+      if (next < win_limit && win_pause.exists(next)) begin
+        pause_left = win_pause[next];
+        win_pause.delete(next);
+      end
+      if (pause_left > 0) begin
+        pause_left--;
+        win_tvalid <= 1'b0;
+      end else if (next < win_limit && !take_gap(random_state, gap_left, win_gap_pct, win_gap_max, win_long_gap_permille)) begin
         win_tvalid <= 1'b1;
         win_tdata <= win_mem[next];
         win_tlast <= ((next % 32) == 31) ^ (next == win_flip_tlast[0] || next == win_flip_tlast[1]);
@@ -85,6 +102,9 @@
         win_tvalid <= 1'b0;
       end
     end
+    win_random <= random_state;
+    win_gap_left <= gap_left;
+    win_pause_left <= pause_left;
   end
 
   // CURRENT BLOCK MASTER
@@ -100,13 +120,19 @@
   int cur_gap_left = 0;
   int cur_accepted = 0;
   longint cur_last_handshake = -1000;
+  longint cur_taken_cycle [CUR_DEPTH];  // by beat index of the case
 
   always @(posedge core_clk) begin
     int next;
     bit present;
+    int unsigned random_state;
+    int gap_left;
     next = cur_next;
+    random_state = cur_random;
+    gap_left = cur_gap_left;
     present = !cur_tvalid || cur_tready;
     if (cur_tvalid && cur_tready) begin
+      if (next < CUR_DEPTH) cur_taken_cycle[next] = cycle;
       next++;
       cur_accepted <= cur_accepted + 1;
       cur_last_handshake <= cycle;
@@ -118,7 +144,7 @@
     end
     cur_next <= next;
     if (present) begin
-      if (next < cur_limit && !take_gap(cur_random, cur_gap_left, cur_gap_pct, cur_gap_max, cur_long_gap_permille)) begin
+      if (next < cur_limit && !take_gap(random_state, gap_left, cur_gap_pct, cur_gap_max, cur_long_gap_permille)) begin
         cur_tvalid <= 1'b1;
         cur_tdata <= cur_mem[next];
         cur_tlast <= ((next % 16) == 15) ^ (next == cur_flip_tlast[0] || next == cur_flip_tlast[1]);
@@ -127,8 +153,14 @@
         cur_tvalid <= 1'b0;
       end
     end
+    cur_random <= random_state;
+    cur_gap_left <= gap_left;
   end
 
+  // GAPS
+  // Callers pass copies of their generator state and gap count and write them
+  // back themselves. Verilator 5.046 can drop the copy-out of an inout argument
+  // that names a module variable, which would leave every gap one cycle long.
   function automatic bit take_gap(inout int unsigned state, inout int left, input int pct,
                                   input int max_length, input int long_permille);
     if (left > 0) begin
@@ -159,6 +191,8 @@
   longint rec_ready_from = -1;          // when set, rec_tready is low before this cycle
 
   always @(posedge core_clk) begin
+    int unsigned random_state;
+    random_state = rec_random;
     if (core_live && !rec_tready) rec_held_ever <= 1'b1;
     if (rec_ready_from >= 0) begin
       rec_tready <= (cycle >= rec_ready_from);
@@ -175,15 +209,16 @@
           end
         end else if (rec_long_holds < rec_long_holds_wanted && cycle - rec_hold_end > 3000
                      && tile_record_ahead()) begin
-          rec_hold_left <= 3000 + random_below(rec_random, 1000);
+          rec_hold_left <= 3000 + random_below(random_state, 1000);
           rec_long_holds <= rec_long_holds + 1;
           rec_tready <= 1'b0;
           note($sformatf("rec_tready held low from record %0d, ahead of a tile record", rec_next));
         end else begin
-          rec_tready <= !(random_below(rec_random, 100) < rec_gap_pct);
+          rec_tready <= !(random_below(random_state, 100) < rec_gap_pct);
         end
       end
     endcase
+    rec_random <= random_state;
   end
 
   // True when the next expected record is a block record and a tile record follows

@@ -147,6 +147,58 @@
     end else begin
       $display("FIGURE record_latency_cycles %0d", worst);
     end
+    check_search_intake(blocks);
+  endtask
+
+  // Window beat index of a beat of block n's right encoded strip
+  function automatic int right_encoded_beat(int frame, int n, int beat);
+    int width;
+    width = frame_width[frame];
+    return win_base[frame] + 64 * ((n / width) * (width + 1) + n % width + 1) + 32 + beat;
+  endfunction
+
+  // BLOCK BEATS DURING A SEARCH
+  // While searches run, a block beat waits in the input register for the bubble
+  // before the next pass, and every pass is at least 16 cycles long, so a third
+  // beat comes at least 16 cycles after the first. The search_cycles cycles up
+  // to L(n) lie inside block n's searches. Its source search starts after L(n-1)
+  // and lasts one search, and a wait before its encoded search can only last
+  // until its last encoded strip beat is written. Blocks whose last encoded beat
+  // came too late to rule that wait out are skipped.
+  task automatic check_search_intake(int blocks);
+    int checked;
+    int triples;
+    longint closest;
+    checked = 0;
+    triples = 0;
+    closest = search_cycles;
+    for (int n = 1; n < blocks; n++) begin
+      int frame;
+      int last_encoded_beat;
+      longint window_start;
+      longint window_end;
+      if (block_last_search[n] < 0 || block_last_search[n - 1] < 0) continue;
+      frame = 0;
+      while (frame < case_frames - 1 && n >= cur_base[frame + 1] / 16) frame++;
+      last_encoded_beat = right_encoded_beat(frame, n - cur_base[frame] / 16, 31);
+      if (win_taken_cycle[last_encoded_beat] + 16 > block_last_search[n - 1] + search_cycles / 2) continue;
+      window_end = block_last_search[n];
+      window_start = window_end - search_cycles + 1;
+      checked++;
+      for (int b = 0; b + 2 < cur_base[case_frames]; b++) begin
+        if (cur_taken_cycle[b] < window_start || cur_taken_cycle[b + 2] > window_end) continue;
+        triples++;
+        if (cur_taken_cycle[b + 2] - cur_taken_cycle[b] < closest) closest = cur_taken_cycle[b + 2] - cur_taken_cycle[b];
+        if (cur_taken_cycle[b + 2] - cur_taken_cycle[b] < 16) begin
+          fail($sformatf("block %0d: block beats %0d to %0d taken in cycles %0d to %0d, inside its searches",
+                         n, b, b + 2, cur_taken_cycle[b], cur_taken_cycle[b + 2]));
+          break;
+        end
+      end
+    end
+    $display("block beat spacing checked inside the searches of %0d blocks: %0d beat triples, closest %0d cycles",
+             checked, triples, closest);
+    if (checked == 0) fail("no block had its searches placed for the beat spacing check");
   endtask
 
   // IDLE
@@ -230,6 +282,7 @@
     release_frame(0);
     run_frames(0, case_frames - 1, 1'b1, 1'b1, 1'b0);
     axil_expect(STATUS, RUNNING, RUNNING | FRAME_DONE | ERROR_CAUSES, "STATUS at the end");
+    fill_waits();
   endtask
 
   // WRITES IN MID-FRAME
@@ -240,6 +293,41 @@
     start_core(ENABLE);
     release_frame(0);
     run_frames(0, case_frames - 1, 1'b1, 1'b0, 1'b1);
+  endtask
+
+  // FILL WAITS
+  // The first frame runs again with the fill paused before the right encoded
+  // strip of each block, 5 cycles longer from block to block, so the strip is
+  // complete before, at and after the end of the block's source search. The
+  // encoded search cannot start before that strip is written, so the block
+  // record is valid at least one search after the strip's last beat was taken.
+  task automatic fill_waits();
+    int blocks;
+    int record;
+    longint earliest;
+    longint closest;
+    position_streams(0);
+    program_frame(0);
+    blocks = frame_blocks[0];
+    for (int n = 0; n < blocks; n++) begin
+      win_pause[right_encoded_beat(0, n, 0)] = 340 + 5 * n;
+    end
+    release_frame(0);
+    run_frames(0, 0, 1'b1, 1'b0, 1'b0);
+
+    record = rec_base[0];
+    closest = search_cycles;
+    for (int n = 0; n < blocks; n++) begin
+      while (rec_mem[record][64]) record++;
+      earliest = win_taken_cycle[right_encoded_beat(0, n, 31)] + search_cycles / 2 + 1;
+      if (record_valid_cycle[record] < earliest) begin
+        fail($sformatf("block %0d: record valid in cycle %0d, before its encoded search can end (%0d)", n,
+                       record_valid_cycle[record], earliest));
+      end
+      if (record_valid_cycle[record] - earliest < closest) closest = record_valid_cycle[record] - earliest;
+      record++;
+    end
+    $display("block records valid at least %0d cycles after the earliest end of their encoded search", closest);
   endtask
 
   // CORE RESET
@@ -354,6 +442,73 @@
     start_core(ENABLE);
     frame_release_cycle[0] = cycle;
     run_frames(0, 0, 1'b1, 1'b0, 1'b0);
+
+    reset_sweep();
+  endtask
+
+  // RESET ACROSS THE RECORD TAIL
+  // A 1x1 frame released at a control edge has its block record valid a fixed
+  // number of cycles later. The pin is pulled low for the shortest legal time at
+  // each offset from 28 cycles before that point to 11 after it, so the reset
+  // meets the last pass, the scoring tail, both records and the frame end.
+  // No record may come out before the next START, and the frame then runs whole.
+  localparam int SWEEP_FIRST = -28;
+  localparam int SWEEP_LAST = 11;
+
+  task automatic release_small_frame();
+    position_streams(1);
+    @(posedge ctrl_clk);
+    frame_release_cycle[1] = cycle;
+    settle();
+    win_limit = win_base[2];
+    cur_limit = cur_base[2];
+    rec_end = rec_base[2];
+  endtask
+
+  task automatic reset_sweep();
+    longint record_delay;
+    int records_out [3] = '{0, 0, 0};
+    load_case("small");
+    watchdog_cycles = cycle + 4000 * (SWEEP_LAST - SWEEP_FIRST + 2);
+    rec_ready_mode = READY_ALWAYS;
+    program_frame(1);
+    release_small_frame();
+    wait_records(rec_base[2], "1x1 frame before the reset sweep");
+    record_delay = record_valid_cycle[rec_base[1]] - frame_release_cycle[1];
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      release_small_frame();
+      repeat (int'(record_delay) + offset) @(posedge core_clk);
+      settle();
+      records_out[rec_next - rec_base[1]]++;
+      core_rst_n = 1'b0;
+      repeat (2) @(posedge core_clk);
+      settle();
+      core_rst_n = 1'b1;
+
+      // Beats are offered at once, and none may be taken before START.
+      restart_win_at = win_base[1];
+      restart_cur_at = cur_base[1];
+      restart_rec_at = rec_base[1];
+      rec_end = rec_base[1];
+      restart_request++;
+      repeat (40) @(posedge core_clk);
+      if (rec_tvalid) fail($sformatf("record valid after the core reset at offset %0d, before START", offset));
+
+      frames_completed = 0;
+      start_core(ENABLE);
+      frame_release_cycle[1] = cycle;
+      rec_end = rec_base[2];
+      wait_records(rec_base[2], $sformatf("1x1 frame after the core reset at offset %0d", offset));
+      check_frame_end(1, 1'b0);
+    end
+    $display("core reset swept over offsets %0d to %0d from the block record, %0d cycles after release",
+             SWEEP_FIRST, SWEEP_LAST, record_delay);
+    $display("records of the frame out when the pin fell: none at %0d offsets, one at %0d, both at %0d",
+             records_out[0], records_out[1], records_out[2]);
+    if (records_out[0] == 0 || records_out[1] == 0 || records_out[2] == 0) begin
+      fail("the reset sweep missed a phase of the record tail");
+    end
   endtask
 
   // CONTROL RESET

@@ -9,16 +9,22 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [256];
+  logic [127:0] last_read;
 
   // ONE-CYCLE ACCESS
   // A write replaces the whole word, unlike the kit model that ORs into it.
-  // Read data holds while ce_in is low and shows the old word during a write.
+  // A write also reads the old word. After an edge with ce_in low the read data
+  // is undefined, so the model drives the inverse of the last word read, which
+  // a two-state simulator cannot mistake for data still held from that read.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
+      last_read <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
+    end else begin
+      rd_out <= ~last_read;
     end
   end
 

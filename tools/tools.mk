@@ -22,7 +22,17 @@ reference = $(SYNTH_EXE) ref --top $(SYNTH_TOP) $(foreach lib,$(SYNTH_LIBS),--li
 PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := 8
 PNR_SEED := 1
-flow_tool_settings = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_SEED=$(PNR_SEED)
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it; 40 ps leaves
+# the rest of the 80 ps for routing and the SRAM clock pins.
+CTS_TOOL_ARGS := -max_skew 40
+
+# Hooks of laypnr's own commands: the clock trunk's layers by its per-net routing
+# rule (set_net_routing), and the mending of markers that detailed routing leaves
+# (finish_route).
+ROUTER_TRUNK_HOOK := $(CURDIR)/tools/hooks/clock_trunk.tcl
+ROUTER_FINISH_HOOK := $(CURDIR)/tools/hooks/finish_route.tcl
+flow_tool_settings = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_SEED=$(PNR_SEED) \
+  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" ROUTER_TRUNK_HOOK=$(ROUTER_TRUNK_HOOK) ROUTER_FINISH_HOOK=$(ROUTER_FINISH_HOOK)
 
 # EQUIVALENCE
 # $(call equivalence_check,FOLDER,NETLIST): the netlist against the RTL with scan_en

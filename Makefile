@@ -46,10 +46,12 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 # A stage's stamp holds the sha256 of its inputs and of its settings, and is written
 # again only when that sum changes, so a stage reruns on new content and never on a
 # new date alone.
+# The sum goes to a file of its own first, so two make runs side by side cannot take
+# each other's half-written sum for a change.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $(@F) changed"; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "stamp $(@F) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -104,8 +106,8 @@ floorplan: $(FLOORPLAN_DB)
 # First global placement, scan stitching by location, timing-driven global placement,
 # repair, detailed placement and the flow's own checks; then the placed views.
 $(STAMPS)/place.sha: FORCE | $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_checks.tcl \
-	  flow/place_views.tcl flow/place_images.tcl,$(flow_tool_settings))
+	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/clock_gates.tcl \
+	  flow/place_checks.tcl flow/place_views.tcl flow/place_images.tcl,$(flow_tool_settings))
 
 $(PLACE_DB): $(STAMPS)/place.sha
 	rm -f $(RESULTS)/3_* && rm -rf $(VIEWS)
@@ -119,6 +121,119 @@ $(PLACE_DB): $(STAMPS)/place.sha
 
 .PHONY: place
 place: $(PLACE_DB)
+
+# CLOCK TREE
+# The SRAMs' clock pins come off before the tree and join its register leaves after
+# it, the SDC is read again with propagated clocks, and timing is repaired at the
+# slow and fast corners.
+CTS_DB := $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: FORCE | $(PLACE_DB)
+	$(call stamp,$(PLACE_DB) $(SDC) flow/config.mk flow/clock_tree_pre.tcl flow/clock_tree_post.tcl \
+	  flow/clock_trunk.tcl $(ROUTER_TRUNK_HOOK),$(flow_tool_settings))
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-cts
+	grep -E "FLW-098|SRAM .* clocked|worst slack" $(BUILD)/logs/asap7/$(TOP)/base/4_1_cts.log
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+# GLOBAL ROUTING
+# The trunk nets keep to M6 and M7. The congestion map and its picture are read
+# before detailed routing starts.
+GRT_DB := $(RESULTS)/5_1_grt.odb
+ROUTE_VIEWS := $(BUILD)/route
+
+$(STAMPS)/grt.sha: FORCE | $(CTS_DB)
+	$(call stamp,$(CTS_DB) flow/config.mk flow/global_route.tcl flow/clock_trunk.tcl $(ROUTER_TRUNK_HOOK),$(flow_tool_settings))
+
+$(GRT_DB): $(STAMPS)/grt.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-5_1_grt
+	sed -n '/Final congestion report/,/^Total/p' $(BUILD)/logs/asap7/$(TOP)/base/5_1_grt.log | tail -12
+
+.PHONY: grt
+grt: $(GRT_DB)
+
+# DETAILED ROUTING AND FILL
+ROUTE_DB := $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: FORCE | $(GRT_DB)
+	$(call stamp,$(GRT_DB) flow/config.mk flow/clock_trunk.tcl $(ROUTER_TRUNK_HOOK) $(ROUTER_FINISH_HOOK),$(flow_tool_settings))
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route
+route: $(ROUTE_DB)
+
+# FINAL VIEWS AND GDS
+# The final report extracts the parasitics, and the GDS is merged from the final
+# DEF. The hand-off views are copied under final/ with the design's name.
+FINAL_DB := $(RESULTS)/6_final.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+FINAL_VIEWS := $(BUILD)/final
+
+$(STAMPS)/final.sha: FORCE | $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB) flow/config.mk flow/final_report.tcl,$(flow_tool_settings))
+
+$(FINAL_GDS): $(STAMPS)/final.sha
+	rm -f $(RESULTS)/6_* && rm -rf $(FINAL_VIEWS)
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	mkdir -p $(FINAL_VIEWS)
+	for view in def v spef sdc gds; do cp $(RESULTS)/6_final.$$view $(FINAL_VIEWS)/$(TOP).$$view; done
+
+.PHONY: final gds
+final gds: $(FINAL_GDS)
+
+# ROUTED PICTURE
+.PHONY: routed-picture
+routed-picture: $(FINAL_GDS)
+	mkdir -p $(ROUTE_VIEWS) doc/images
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DEF) ROUTE_VIEWS=$(ROUTE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit flow/route_images.tcl > $(ROUTE_VIEWS)/images.log 2>&1 || { tail $(ROUTE_VIEWS)/images.log; exit 1; }
+	magick $(ROUTE_VIEWS)/routed_full.png -resize 1200x $(ROUTE_VIEWS)/routed_layout.png
+	magick $(ROUTE_VIEWS)/routed_full.png -resize 800x -colors 64 doc/images/routed_layout.png
+
+# CLOCK REPORT
+# Skew and insertion delay over every clock sink, SRAM clock pins included, at the
+# slow corner with ageing, and the share of the routed trunk on M6 and M7.
+CLOCK_REPORT_DIR := $(BUILD)/clock_report
+CLOCK_REPORT_DEF ?= $(FINAL_DEF)
+CLOCK_REPORT_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_SKEW_LIMIT_PS ?= 80
+CLOCK_INSERTION_LIMIT_PS ?= 350
+CLOCK_TRUNK_SHARE_PCT ?= 90
+
+.PHONY: clock-report
+clock-report:
+	rm -rf $(CLOCK_REPORT_DIR) && mkdir -p $(CLOCK_REPORT_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" CLOCK_DEF=$(CLOCK_REPORT_DEF) \
+	  CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_SDC=$(SDC) SIGNOFF_ROLE=slow VQE_SCAN_EN_FREE=1 \
+	  SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
+	  TRUNK_SHARE_PCT=$(CLOCK_TRUNK_SHARE_PCT) \
+	  openroad -no_init -threads 4 -exit scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/openroad.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) |^clock_report: ' $(CLOCK_REPORT_DIR)/openroad.log | tee $(CLOCK_REPORT_DIR)/report.txt; \
+	  if [ $$status -ne 0 ]; then tail -n 3 $(CLOCK_REPORT_DIR)/openroad.log; fi; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(CLOCK_REPORT_DIR)/report.txt)" = "clock_report: PASS"
+
+# The report must fail on a trunk that leaves M6 and M7: here a copy of the routed
+# DEF with the first M7 wire of the root net moved to M3.
+CLOCK_CHECK_DIR := $(BUILD)/clock_report_check
+
+.PHONY: clock-report-check
+clock-report-check:
+	rm -rf $(CLOCK_CHECK_DIR) && mkdir -p $(CLOCK_CHECK_DIR)
+	awk '/^ *- clknet_0_core_clk /{net = 1} net && !moved && sub(/NEW M7 /, "NEW M3 ") {moved = 1} \
+	  net && /;$$/{net = 0} {print}' $(FINAL_DEF) > $(CLOCK_CHECK_DIR)/$(TOP).def
+	if $(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=$(CLOCK_CHECK_DIR)/$(TOP).def \
+	  CLOCK_REPORT_DIR=$(CLOCK_CHECK_DIR)/report; then echo "the clock report passed a trunk on M3"; exit 1; fi
+	grep -q '^FAIL trunk' $(CLOCK_CHECK_DIR)/report/report.txt
 
 # The small picture of the placed layout for the documents.
 .PHONY: picture
@@ -142,6 +257,35 @@ signoff-function:
 
 signoff-early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# FULL SIGN-OFF
+# Every stage from an empty build folder to GDS, then the sign-off command and the
+# project's own reports on the routed layout. Each step runs even when an earlier one
+# failed, and its verdict is printed. Sign-off takes about 36 GB at four jobs.
+SIGNOFF_FULL_JOBS := 4
+SIGNOFF_FULL_DIR := build/signoff/full
+FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
+  HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v
+SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim
+
+.PHONY: signoff signoff-full
+signoff-full:
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS)
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory routed-picture
+	@mkdir -p $(BUILD)/signoff_logs; failed=0; \
+	for step in signoff-full $(SIGNOFF_REPORTS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(FINAL_HANDOFF) > $(BUILD)/signoff_logs/$$step.log 2>&1; \
+	  then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  tail -n 3 $(BUILD)/signoff_logs/$$step.log; \
+	  echo "=== $$step: $$result ($(BUILD)/signoff_logs/$$step.log)"; \
+	done; \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-full.log | tail -n 1; \
+	echo "$$failed of $(words signoff-full $(SIGNOFF_REPORTS)) steps failed"; \
+	test $$failed -eq 0
 
 # SIMULATION
 # The testbench at the largest lane count, outside sign-off, one run for each of the
@@ -184,3 +328,7 @@ test:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) build/signoff/ci-function build/signoff/ci-early
+
+# NETLIST SIMULATIONS AND HAND-OFF REPORTS
+include tools/checks.mk
+include tools/power.mk

@@ -54,10 +54,40 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# TIMING CORNERS
+# Repair sees the slow and the fast corner together, each with its macros' views.
+# The SDC then takes the slow corner's derates at both, a few ps pessimistic for
+# hold at the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# SLVT BUFx12 throughout. The tool settings add the tree builder's own skew limit,
+# since the specification's 80 ps must also hold the SRAM clock pins that join the
+# tree afterwards.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export CLOCK_TRUNK_HOOK ?= $(ROUTER_TRUNK_HOOK)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROUTER_FINISH_HOOK)
+# Repair at global routing leaves nets that detailed routing cannot finish, so
+# timing is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 export SKIP_REPORT_METRICS = 1

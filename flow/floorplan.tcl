@@ -64,11 +64,14 @@ place_at $inst $core_left [snap_up $core_bottom $track_pitch] MY
 
 # ROW-ABOVE AND TILE BUFFERS
 # Stacked on the east edge from the north-east corner, pins west to weighting and pooling.
-set y $core_top
+# Four M4 tracks stay free between the two, less than a row, so the lowest pin of the
+# upper one can be reached without breaking the M4 spacing to the lower one.
+set stack_gap [expr {4 * $track_pitch}]
+set y [expr {$core_top + $stack_gap}]
 foreach {master pattern} {fakeram_256x64 *u_weighting*u_sram fakeram7_128x64 *u_pooling*u_sram} {
   set inst [find_macro $master $pattern]
   lassign [macro_size $inst] width height
-  set y [snap_down [expr {$y - $height}] $track_pitch]
+  set y [snap_down [expr {$y - $stack_gap - $height}] $track_pitch]
   place_at $inst [expr {$core_right - $width}] $y R0
 }
 

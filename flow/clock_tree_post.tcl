@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM gets its own copy of the leaf buffer nearest its clock pin, placed at
+# the pin and fed from that buffer's input, so it is clocked at the depth of the
+# registers that it talks to. The search stays among the nets of its own clock
+# below its former net and never passes a clock gate.
+set dbu [$block getDbUnitsPerMicron]
+
+proc leaf_buffers_below {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend front [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$registers} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+dict for {name net_name} $::sram_clock_nets {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_buffers_below [$block findNet $net_name]] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 971 "no register leaf below $net_name for $name"
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]]
+  set net [odb::dbNet_create $block clknet_sram_[regsub -all {[^A-Za-z0-9]+} $name _]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro [$inst getBBox]
+  if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
+    $buffer setLocation [$macro xMax] $y
+  } else {
+    $buffer setLocation [expr {[$macro xMin] - [[$buffer getMaster] getWidth]}] $y
+  }
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked by %s, a copy of leaf buffer %s %.1f um away" $name [$buffer getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# CLOCK BALANCE
+# The two clocks exchange data every cycle, and ctrl_clk's tree of a few hundred
+# registers is far shallower than core_clk's. Buffers go in at the ctrl_clk port,
+# one at a time, until its mean register latency reaches core_clk's.
+proc mean_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set port [$block findBTerm ctrl_clk]
+set ::port_x [[$port getBBox] xMin]
+set ::port_y [[$port getBBox] yMax]
+estimate_parasitics -placement
+for {set step 0} {$step < 16} {incr step} {
+  set core_latency [mean_latency core_clk]
+  set control_latency [mean_latency ctrl_clk]
+  puts [format "clock balance: core_clk %.1f ps, ctrl_clk %.1f ps, %d buffers" $core_latency $control_latency $step]
+  if {$control_latency > $core_latency - 5} {
+    break
+  }
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block $delay_master ctrl_clk_delay_$step]
+  set net [odb::dbNet_create $block ctrl_clk_delayed_$step]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $::port_x [expr {$::port_y + 2000}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets follow the tree once it is built, so the SDC is read again with
+# propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+
+# CLOCK TRUNK LAYERS
+source $::env(FLOW_DIR)/clock_trunk.tcl
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,32 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um, where the tree is routed on M5 and
+# above with 19 or less.
+set_wire_rc -clock -layer M5
+
+# CLOCK GATES
+# Gates may be SLVT, like the tree's buffers, to keep the insertion delay short.
+foreach gate [$block getInsts] {
+  set master [[$gate getMaster] getName]
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_L$} $master -> cell]} {
+    $gate swapMaster [$db findMaster ${cell}_ASAP7_75t_SL]
+  }
+}
+
+# SRAM CLOCK PINS
+# The tree builder puts the macros on a tree of their own, which clocks them well
+# before their registers and costs hold buffers on every input. Their clock pins are
+# taken off before the tree is built and joined to the register tree afterwards.
+set ::sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  dict set ::sram_clock_nets [$inst getName] [$net getName]
+  $pin disconnect
+  puts "SRAM [$inst getName] taken off [$net getName] for the tree"
+}

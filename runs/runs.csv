@@ -14,3 +14,13 @@ place-05,2026-12-21,ed89e72 + working tree,detailed placement (LANES 18),37.6,0.
 equivalence-02,2026-12-21,ed89e72 + working tree,equivalence (passed),,,,,,,
 synth-07,2026-12-21,9e272b5 + working tree,synthesis (LANES 18),,,,,,17399.5,60481
 place-06,2026-12-21,9e272b5 + working tree,detailed placement (LANES 18),24.6,0.0,7.5,,,20181,83606
+place-07,2026-12-21,1844393 + working tree,detailed placement (clock gates beside their units),21.8,0.0,-20.1,,,,
+cts-01a,2026-12-21,1844393 + working tree,clock tree and repair (SRAMs on a far leaf),6.8,0.0,4.4,,,,
+cts-01,2026-12-21,1844393 + working tree,clock tree and repair,4.9,0.0,9.9,,,,
+route-01,2026-12-21,1844393 + working tree,detailed routing,20.3,0.0,2.9,9 (0 short of tracks),0,20890,
+route-02,2026-12-21,1844393 + working tree,detailed routing (failed: one marker),,,,9 (0 short of tracks),1,20890,
+route-03,2026-12-21,1844393 + working tree,GDS,27.3,0.0,4.7,9 (0 short of tracks),0,20890,86111
+signoff-01,2026-12-21,1844393 + working tree,sign-off of route-03 (open: drop; DRC M6.W.2),33.5,0.0,1.3,,120,20771,86104
+place-08,2026-12-21,1844393 + working tree,detailed placement (grid-01),19.8,0.0,-20.1,,,20148,83186
+route-04,2026-12-21,1844393 + working tree,GDS (grid-01),19.5,0.0,2.0,3 (0 short of tracks),0,20873,85922
+signoff-02,2026-12-21,1844393 + working tree,sign-off of route-04 (open: mutants),28.8,0.0,3.1,3 (0 short of tracks),0,20754,85922

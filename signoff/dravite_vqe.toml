@@ -7,7 +7,8 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
 synth = "build/flow/synth/dravite_vqe.v"
-def = "build/flow/place/dravite_vqe.def"
+def = "build/flow/results/asap7/dravite_vqe/base/6_final.def"
+gds = "build/flow/results/asap7/dravite_vqe/base/6_final.gds"
 
 # MACROS
 [[macro]]

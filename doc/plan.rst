@@ -828,6 +828,42 @@ at 17 lanes, and 19 lanes take 560 again. Every legal value meets the 640-cycle
 limit.
 
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 9e272b5. The runs after it (clock tree, routing
+and the full sign-off run) asked for no RTL change, and a later change needs a
+reason from a report, a review or a failing test.
+
+The outline at 52% utilization comes from the routed layout of the frozen
+RTL (sign-off run signoff-02 on route-04), whose figures count the cells after
+the clock tree, repair and scan, and the tap cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - standard cells (85,922 placed, no fill or tap)
+     - 12,516
+   * - tap cells
+     - 119
+   * - seven macros
+     - 8,237
+   * - total
+     - 20,873
+   * - core at 52%
+     - 40,140
+
+A 3:2 rectangle of 40,140 um2 is 245.4 by 163.6 um. On the row height of
+0.27 um and the site width of 0.054 um that becomes 606 rows and 4545 sites,
+a core of 245.43 by 163.62 um (40,157 um2, 52.0%), long side east-west. The
+trial core of 233.28 by 155.52 um used so far is at 57.5%. Moving the
+floorplan to the derived outline is the next layout step. The macro and pin
+placement scripts find their objects by query and scale with the core.
+
+
 Verification
 ------------
 

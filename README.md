@@ -1,0 +1,113 @@
+# Dravite-VQE
+
+Dravite-VQE is a motion-compensated video quality engine for a four-channel UHD
+contribution encoder. For every encoded 16x16 block it runs two full searches over
+a +/-8 window (one in the previous source frame, one in the previous encoded frame),
+forms a structural error of the block and two weights, and sends a weighted block
+error to the rate controller as a 64-bit record at once. The errors are pooled into
+64x64-pixel tiles and a frame score for the operator's monitor. The block is flat,
+on ASAP7, with a 1.1 GHz core clock at the slow corner with ageing, 18 SAD lanes,
+about 60,000 standard cells at synthesis and seven single-port SRAMs.
+
+![Routed layout](doc/images/routed_layout.png)
+
+The picture is the routed layout of run route-04 (233.28 x 155.52 um core): the four
+window banks along the north-west, the block buffer at the south-west, the row-above
+and tile buffers on the east edge, and the clock trunk on M6 and M7.
+
+## Targets and results
+
+The RTL is frozen at commit 9e272b5. Unless a row says otherwise, the figures come
+from commit 58f3a4c: the testbench figures from its sign-off bench check, the layout
+figures from the full sign-off run signoff-02 on route-04 (both modes, SS, TT and FF)
+and from the project's own reports on that layout. Figures that rest on the SRAMs'
+typical-only timing views (power, drop, paths through the SRAMs) are estimates.
+
+| Target (requirements) | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained rate | at most 640 cycles per block | 594 | testbench `test=workload` |
+| Record latency from the last search cycle | at most 16 cycles | 14 | testbench `test=workload` |
+| Core clock 1.1 GHz at SS 0.63 V 100 C, 5% OCV, +4% ageing | setup slack >= 0 | +28.8 ps | signoff-02 |
+| Hold, fast corner included | hold slack >= 0 | +3.1 ps (FF) | signoff-02 |
+| Clock skew, SRAM clock pins included | at most 80 ps | 33.7 ps | clock report |
+| Insertion delay at SS with ageing | at most 350 ps | 264.8 ps | clock report |
+| Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.6% overall, at least 99.4% per gate | clock report |
+| Max transition at SS aged, clock / data | 60 ps / 120 ps | 49.6 ps / 89.8 ps | transition report |
+| Idle standard-cell power against sustained | at most 15% | see the status below | idle-power report |
+| Static IR drop per rail, SRAMs at 3 mW | at most 2% | 1.14% | signoff-02 |
+| SLVT share | at most 25% of cells | 4.3% | layout checks |
+| Signal layers | M1-M7 | M2-M7, nothing on M8-M9 | signoff-02 |
+| Pin edges | streams west, records east, the rest south | all 610 pins on their edges | layout checks |
+| Utilization at RTL freeze, 3:2 outline | 52% | 57.5% on the trial core; the 52% outline (245.43 x 163.62 um) is derived, not yet built | signoff-02, Dravite-VQE plan |
+| Cell count at the set LANES | about 50,000 (LANES 17..24) | 60,481 at LANES 18 (33,417 at 17) | synth-07, synth-05 |
+| DRC, LVS, routing | clean | 0 markers, LVS clean | signoff-02 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off coverage check |
+| Mutants | 85% all, 70% control | 83% all (25 of 30), 95% control | sign-off mutant check |
+
+## Status
+
+The design is not signed off: the full sign-off run ends SIGNOFF OPEN, with the
+mutant score in all modules as its only open item (signoff/pending).
+
+Closed:
+
+- The specification (Dravite-VQE plan and Dravite-VQE interface, in doc/), the
+  review table with every finding's test or run (Dravite-VQE design review), and
+  the reference model with its cases (model/, tests/cases/).
+- The RTL at full size with LANES set to 18 from the first synthesis count, passing
+  all ten testbench runs at 17, 18 and 24 lanes, and frozen.
+- Constraints for both modes, scan (16 chains, flushed in the scan shift
+  simulation), the clock tree with its M6-M7 trunk, routing, GDS and every sign-off
+  check but the mutants.
+
+Open:
+
+- Mutants: 25 of 30 over all modules against 26. The five survivors change no port
+  under legal inputs (run record mutants), so better tests alone cannot catch them.
+- The floorplan is still the trial core at 57.5%; the derived 52% outline is the
+  next layout step, and the layout check at freeze fails until then.
+- `make signoff` has not yet run end to end from a clean checkout; its parts were
+  run one by one on the same layout.
+- About 6,600 hold buffers remain, half of them on scan-in paths, and hold at FF has
+  3.1 ps to spare.
+
+## Building and testing
+
+The test command is `make test` (what CI runs through `.ci/run`). It runs the
+sign-off command on the lock, the design description, the testbench and the
+mutants, the flow through detailed placement with its own checks, the
+equivalence check of the placed netlist against the RTL, the early sign-off run on
+the placed DEF, and the floorplan and scan check. It takes about ten minutes on 15
+cores.
+
+`make signoff` rebuilds every stage from an empty build folder to GDS, runs the
+sign-off command in full and then the project's own reports: the clock report, the
+transition report, the idle-power report, the layout checks, the scan shift
+simulation and the four-state simulation after reset. Other targets: `make synth`,
+`make place`, `make route`, `make final`, `make equiv`, `make check-floorplan`,
+`make sim-lanes24` (the testbench at 24 lanes, outside sign-off), and each report
+by its own name.
+
+The project needs:
+
+- the `signoff` command, which is the project's sign-off (only SIGNOFF PASS is
+  signed off);
+- the team's synthesis, place-and-route, simulation and equivalence tools, with their
+  versions and the step each runs in the Tools note in tools/;
+- OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, KLayout,
+  Verilator, Python 3 and ImageMagick.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| tb/ | the testbench, netlist testbenches and the SRAM and clock-gate models |
+| model/, tests/cases/ | the reference model and the cases it generates |
+| constraints/ | one SDC per mode |
+| flow/ | the flow configuration and hooks |
+| scripts/ | the project's own checks and reports |
+| tools/ | everything that names the team's tools |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
+| doc/ | plan, interface and design review |

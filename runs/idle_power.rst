@@ -108,3 +108,21 @@ Not checked
 - The clock tree, which does not exist yet. Its trunk runs in idle too, so the
   ratio will rise once it is built.
 - Glitch power. The simulation has no delays.
+
+Routed layout
+-------------
+
+On route-04 with its extracted parasitics (netlist sha256 ``93049e5d04dd1585...``),
+both gate-level runs passed the testbench, every design net carried activity, and
+the ratio passes with the clock tree in::
+
+  INFO idle     standard cells: internal 2.400 mW, switching 0.783 mW, leakage 0.177 mW, total 3.392 mW (SRAMs 15.708 mW left out)
+  INFO workload standard cells: internal 32.880 mW, switching 17.700 mW, leakage 0.147 mW, total 50.770 mW (SRAMs 21.630 mW left out)
+  PASS idle_ratio: idle 3.392 mW is 6.7% of sustained 50.770 mW (limit 15%, TT corner)
+
+The clock tree took the idle figure from 1.99 to 3.39 mW, since the trunk and the
+ungated leaves toggle in idle too. The SRAMs draw 15.7 mW in idle, because their
+clocks are not gated and their view charges clock-pin power on every edge; that is
+outside the standard-cell limit and is reported beside it. The figures rest on the
+SRAMs' typical-only views and are estimates.
+

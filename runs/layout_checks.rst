@@ -86,3 +86,17 @@ Not checked
 - Wires and vias of a routed layout, other than the one made by hand above.
 - The macro channels, keep-outs, orientation and scan chains, which the flow's own
   floorplan check covers.
+
+Routed layout at RTL freeze
+---------------------------
+
+On route-04, with the freeze target switched on (``LAYOUT_FROZEN=1``), every item
+passes but utilization, which stays open until the derived outline is built::
+
+  FAIL utilization: 57.5% with macros (standard cells alone 34.8% of the core), target 52% +/- 2
+  PASS outline: core 233.28 x 155.52 um, 1.500:1, long side east-west (3:2 wanted)
+  PASS slvt_share: 3673 of 85922 standard cells are SLVT, 4.3% (3.3% of their area), limit 25%
+  PASS signal_layers: 91892 of 92059 signal nets routed, 0 nets or pins above M7
+
+The 167 signal nets without wires were not examined one by one. The sign-off
+routing check (signoff-02) finds no open on the layout.

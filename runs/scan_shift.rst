@@ -75,3 +75,13 @@ Not checked
 - Capture cycles and test patterns. Only shift is simulated.
 - The routed netlist, which does not exist yet. The same target takes it with
   ``NETLIST=``.
+
+Routed netlist
+--------------
+
+The same target on the routed netlist of route-04 (sha256 ``93049e5d04dd1585...``)
+traced the 16 chains again and flushed every one with no wrong bit::
+
+  chain 14:  964 flops, inversion 0, 1028 bits compared, 0 mismatches
+  chain 15:  367 flops, inversion 1,  431 bits compared, 0 mismatches
+  PASS

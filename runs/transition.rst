@@ -86,5 +86,15 @@ Not checked
 -----------
 
 - Extracted parasitics. Every figure rests on the placement estimate.
-- Clock nets after the clock tree, which does not exist yet.
 - The fast corner and the shift mode. The limits are stated for the aged slow corner.
+
+Routed layout
+-------------
+
+On route-04 with its extracted parasitics (``build/flow/final``, DEF sha256
+``e34b42d11d743770...``), at SS with ageing, both classes pass::
+
+  PASS data_nets: 91508 nets, 0 over the limit, worst 89.8 ps against 120 ps
+  PASS clock_nets: 541 nets, 0 over the limit, worst 49.6 ps against 60 ps on clknet_4_2__f_core_clk
+
+The fast corner and the shift mode are still not checked.

@@ -88,4 +88,13 @@ Not checked
 - Each reset alone and resets in mid-traffic, which the bench covers.
 - Unknown values on the idle data inputs. They are driven with 0.
 - Random and all-ones start states. Sign-off's gate-level runs cover them.
-- The routed netlist, which does not exist yet.
+
+Routed netlist
+--------------
+
+On the routed netlist of route-04 (``build/flow/final/dravite_vqe.v``, sha256
+``93049e5d04dd1585...``), with the record queue's side-band outputs forced low
+without a record, the run passes::
+
+  1267 cycles checked, 0 with an unknown output, 2 records
+  PASS

@@ -33,7 +33,7 @@ typical-only timing views (power, drop, paths through the SRAMs) are estimates.
 | Insertion delay at SS with ageing | at most 350 ps | 264.8 ps | clock report |
 | Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.6% overall, at least 99.4% per gate | clock report |
 | Max transition at SS aged, clock / data | 60 ps / 120 ps | 49.6 ps / 89.8 ps | transition report |
-| Idle standard-cell power against sustained | at most 15% | see the status below | idle-power report |
+| Idle standard-cell power against sustained | at most 15% | 6.7% (3.39 mW against 50.77 mW, typical corner) | idle-power report |
 | Static IR drop per rail, SRAMs at 3 mW | at most 2% | 1.14% | signoff-02 |
 | SLVT share | at most 25% of cells | 4.3% | layout checks |
 | Signal layers | M1-M7 | M2-M7, nothing on M8-M9 | signoff-02 |

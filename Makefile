@@ -253,7 +253,7 @@ equiv: $(PLACE_DB)
 SIGNOFF_JOBS := 8
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 signoff-early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early

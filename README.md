@@ -74,7 +74,7 @@ Open:
 ## Building and testing
 
 The test command is `make test` (what CI runs through `.ci/run`). It runs the
-sign-off command on the lock, the design description, the testbench and the
+sign-off command on the lock, the design description, the testbench, coverage and the
 mutants, the flow through detailed placement with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on
 the placed DEF, and the floorplan and scan check. It takes about ten minutes on 15

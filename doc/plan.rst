@@ -115,7 +115,8 @@ error is the sum of E over its blocks.
 - The tile buffer entry u holds the running sum and block count of tile column u
   in the current tile row. The first block of a tile (c mod 4 = 0 and
   r mod 4 = 0) writes the entry, and later blocks add to it, so no entry is
-  read before it is written in the same frame.
+  read before it is written in the same frame. The block that completes the
+  tile sends the sum in the tile record and does not write it back.
 - The frame score is the sum of E over the frame.
 
 Widths
@@ -236,9 +237,10 @@ Row-above and tile buffers
 
 For block (c, r) the weighting unit reads entry c of the row-above buffer (only
 when r > 0) and then writes the block's own encoded vector there. The left
-neighbour's vector is held in a register. The pooling unit does one
-read-modify-write of tile entry c >> 2 per block, or a plain write for the
-first block of a tile. Neither buffer is read before it is written in the same
+neighbour's vector is held in a register. The pooling unit reads tile entry
+c >> 2 for every block but the first of its tile, and writes the new sum back
+for every block but the one that completes the tile, whose sum goes into the
+tile record instead. Neither buffer is read before it is written in the same
 frame, so their power-up contents never reach a result.
 
 
@@ -658,6 +660,9 @@ the root, and the scoring window closes 48 cycles after the last block's L. The
 clock trunk, the scheduler, the record queue, the buffers' address logic, the
 stream input registers, the reset synchronizers and the register bank's ungated
 flops keep running. The SRAMs see ``ce_in`` low whenever they are not accessed.
+A window bank is enabled only in the search cycles of its own frame type and
+once for each fill beat written to it, and the block buffer 32P + 16 times per
+block (16 reads in each of the 2P passes and the block's 16 beats).
 
 The specification's limit is idle standard-cell power at most 15% of the
 sustained figure. Both figures come from the same corner and parasitics, with

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "vqe_sram_activity.svh"
+
 module vqe_tb;
 
   // REGISTER MAP

@@ -21,11 +21,117 @@
 
   task automatic start_core(logic [31:0] control);
     axil_write(CTRL, control);
-    cur_origin = cur_accepted;
-    block_origin = block_records;
+    count_from_start();
     start_count++;
     axil_write(COMMAND, 32'h1);
   endtask
+
+  // SRAM ACCESSES
+  // Beats, blocks and SRAM accesses are counted from START, with the core stopped.
+  int win_origin = 0;
+
+  function automatic void count_from_start();
+    cur_origin = cur_accepted;
+    block_origin = block_records;
+    win_origin = win_accepted;
+    vqe_sram_activity::clear();
+  endfunction
+
+  // Stream strip k is a source strip for even k and an encoded one for odd k, and
+  // its sequence count k div 2 picks the bank. Bank index {encoded, parity}.
+  function automatic longint fill_beats_of_bank(int bank);
+    longint total;
+    longint beats;
+    total = win_accepted - win_origin;
+    beats = 0;
+    for (longint k = 0; 32 * k < total; k++) begin
+      if (2 * (k % 2) + (k / 2) % 2 == bank) begin
+        beats += (total - 32 * k < 32) ? total - 32 * k : 32;
+      end
+    end
+    return beats;
+  endfunction
+
+  // Call once every block since START has passed its last search cycle and every
+  // beat taken has been written. A window bank is enabled once in each search cycle
+  // of its frame type and once per fill beat written to it, and the block buffer
+  // 32P + 16 times a block. The models cannot tell which bank they are, so each
+  // bank count must match a different one of the four expected counts.
+  function automatic void check_sram_accesses(string what);
+    string bank_names [4] = '{"S0", "S1", "E0", "E1"};
+    longint blocks;
+    longint passes;
+    longint bank_enabled [4];
+    longint bank_writes [4];
+    bit bank_matched [4];
+    longint buffer_enabled;
+    longint buffer_writes;
+    string expected_text;
+    int banks;
+    int buffers;
+    blocks = block_records - block_origin;
+    passes = (289 + lanes - 1) / lanes;
+    expected_text = "";
+    for (int b = 0; b < 4; b++) begin
+      bank_writes[b] = fill_beats_of_bank(b);
+      bank_enabled[b] = blocks * (search_cycles / 2) + bank_writes[b];
+      bank_matched[b] = 1'b0;
+      expected_text = {expected_text, $sformatf(" %s %0d (%0d writes)", bank_names[b], bank_enabled[b], bank_writes[b])};
+    end
+    buffer_writes = cur_accepted - cur_origin;
+    buffer_enabled = blocks * 32 * passes + buffer_writes;
+
+    banks = 0;
+    buffers = 0;
+    foreach (vqe_sram_activity::master[i]) begin
+      longint enabled;
+      longint writes;
+      enabled = vqe_sram_activity::enabled[i];
+      writes = vqe_sram_activity::writes[i];
+      if (vqe_sram_activity::master[i] == "fakeram_256x128") begin
+        int found;
+        banks++;
+        found = -1;
+        for (int b = 0; b < 4; b++) begin
+          if (found < 0 && !bank_matched[b] && enabled == bank_enabled[b] && writes == bank_writes[b]) found = b;
+        end
+        if (found < 0) begin
+          fail($sformatf("%s: window bank %s enabled %0d times with %0d writes over %0d blocks, expected one of%s",
+                         what, vqe_sram_activity::path[i], enabled, writes, blocks, expected_text));
+        end else begin
+          bank_matched[found] = 1'b1;
+        end
+      end else if (vqe_sram_activity::master[i] == "fakeram7_64x256") begin
+        buffers++;
+        if (enabled != buffer_enabled || writes != buffer_writes) begin
+          fail($sformatf("%s: block buffer %s enabled %0d times with %0d writes over %0d blocks, expected %0d with %0d writes",
+                         what, vqe_sram_activity::path[i], enabled, writes, blocks, buffer_enabled, buffer_writes));
+        end
+      end
+    end
+    if (banks != 4 || buffers != 1) begin
+      fail($sformatf("%s: %0d window banks and %0d block buffers count their accesses", what, banks, buffers));
+    end
+    $display("SRAM accesses over %0d blocks (%s): window banks%s, block buffer %0d (%0d writes)", blocks, what,
+             expected_text, buffer_enabled, buffer_writes);
+  endfunction
+
+  // No SRAM may be enabled while the core has nothing to do.
+  function automatic void check_sram_quiet(string what);
+    int enabled;
+    if (vqe_sram_activity::master.size() != 7) begin
+      fail($sformatf("%s: %0d SRAMs count their accesses, not 7", what, vqe_sram_activity::master.size()));
+    end
+    enabled = 0;
+    foreach (vqe_sram_activity::master[i]) begin
+      if (vqe_sram_activity::enabled[i] != 0) begin
+        enabled++;
+        fail($sformatf("%s: %s %s enabled in %0d cycles", what, vqe_sram_activity::master[i],
+                       vqe_sram_activity::path[i], vqe_sram_activity::enabled[i]));
+      end
+    end
+    $display("SRAMs enabled %s: %0d of %0d", what, enabled, vqe_sram_activity::master.size());
+  endfunction
 
   task automatic check_frame_end(int frame, bit irq_check);
     logic [31:0] value;
@@ -148,6 +254,7 @@
       $display("FIGURE record_latency_cycles %0d", worst);
     end
     check_search_intake(blocks);
+    check_sram_accesses("workload");
   endtask
 
   // Window beat index of a beat of block n's right encoded strip
@@ -211,6 +318,7 @@
     load_case("small");
     position_streams(1);
     program_frame(1);
+    count_from_start();
     start_count++;
     axil_write(COMMAND, 32'h1);
     axil_expect(STATUS, 32'h0, RUNNING, "STATUS.RUNNING after START without ENABLE");
@@ -228,11 +336,21 @@
       fail("traffic during the idle period");
     end
     if (irq) fail("irq high during the idle period");
+    check_sram_quiet("from START to the end of the idle period");
     $display("FIGURE idle_start_ns %0d", longint'($ceil(idle_start)));
     $display("FIGURE idle_end_ns %0d", longint'($floor(idle_end)));
 
     release_frame(1);
     run_frames(1, 1, 1'b1, 1'b0, 1'b0);
+    check_sram_accesses("1x1 frame after the idle period");
+
+    // Drained after the frame
+    // The scoring window closes 48 cycles after L, and the tile record comes at
+    // least 13 cycles after L, so 40 cycles after it no access is left.
+    while (cycle < tlast_cycle + 40) @(posedge core_clk);
+    vqe_sram_activity::clear();
+    repeat (1000) @(posedge core_clk);
+    check_sram_quiet("1000 cycles from 40 after the frame's last record");
   endtask
 
   // STALLS
@@ -271,6 +389,7 @@
     run_frames(0, case_frames - 1, 1'b0, 1'b0, 1'b0);
     check_final_frame(frames_before + case_frames, case_frames - 1);
     $display("%0d long rec_tready holds in all", rec_long_holds);
+    check_sram_accesses("cases edge and small with stalls");
   endtask
 
   // SMALL FRAMES
@@ -283,6 +402,7 @@
     run_frames(0, case_frames - 1, 1'b1, 1'b1, 1'b0);
     axil_expect(STATUS, RUNNING, RUNNING | FRAME_DONE | ERROR_CAUSES, "STATUS at the end");
     fill_waits();
+    check_sram_accesses("case small and its first frame with fill waits");
   endtask
 
   // WRITES IN MID-FRAME

@@ -1,4 +1,6 @@
 // Behavioural model of the fakeram_256x64 macro for simulation.
+`include "tb/vqe_sram_activity.svh"  // path from the project's root, where every build runs
+
 module fakeram_256x64 (
   output logic [63:0]    rd_out,
   input  logic [7:0]     addr_in,
@@ -25,6 +27,20 @@ module fakeram_256x64 (
       end
     end else begin
       rd_out <= ~last_read;
+    end
+  end
+
+  // ACCESS COUNT
+  // Each enabled edge is counted for the testbench's checks of the SRAM schedule.
+  int activity_index;
+
+  initial begin
+    activity_index = vqe_sram_activity::add("fakeram_256x64", $sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      vqe_sram_activity::access(activity_index, we_in);
     end
   end
 

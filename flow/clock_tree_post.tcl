@@ -57,10 +57,33 @@ dict for {name net_name} $::sram_clock_nets {
   if {$best eq ""} {
     utl::error FLW 971 "no register leaf below $net_name for $name"
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]]
-  set net [odb::dbNet_create $block clknet_sram_[regsub -all {[^A-Za-z0-9]+} $name _]]
+
+  # A window bank's nearest free leaf can be 70 um away, and that wire on the
+  # leaf's shared input net broke the 60 ps clock transition limit. A copy of the
+  # leaf's driver, beside that driver, feeds the copy at the pin over a net of its own.
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set source_net [[$best findITerm A] getNet]
+  set parent ""
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set feed [odb::dbInst_create $block [$parent getMaster] clkbuf_sram_feed_$suffix]
+    set source_net [odb::dbNet_create $block clknet_sram_feed_$suffix]
+    $source_net setSigType CLOCK
+    [$feed findITerm A] connect [[$parent findITerm A] getNet]
+    [$feed findITerm Y] connect $source_net
+    lassign [$parent getLocation] parent_x parent_y
+    $feed setLocation $parent_x $parent_y
+    $feed setPlacementStatus PLACED
+  }
+
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$suffix]
+  set net [odb::dbNet_create $block clknet_sram_$suffix]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set macro [$inst getBBox]
@@ -128,6 +151,9 @@ source $::env(FLOW_DIR)/clock_trunk.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+foreach gate $::locked_gates {
+  $gate setPlacementStatus PLACED
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

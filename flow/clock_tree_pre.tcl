@@ -8,10 +8,17 @@ set_wire_rc -clock -layer M5
 
 # CLOCK GATES
 # Gates may be SLVT, like the tree's buffers, to keep the insertion delay short.
+# The tree builder and repair move cells where they see a gain, so each gate is
+# locked beside its registers until the tree and repair are done.
+set ::locked_gates {}
 foreach gate [$block getInsts] {
   set master [[$gate getMaster] getName]
   if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_L$} $master -> cell]} {
     $gate swapMaster [$db findMaster ${cell}_ASAP7_75t_SL]
+  }
+  if {[string match ICG* $master] && [$gate getPlacementStatus] eq "PLACED"} {
+    $gate setPlacementStatus LOCKED
+    lappend ::locked_gates $gate
   }
 }
 

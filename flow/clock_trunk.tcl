@@ -3,13 +3,22 @@ set block [ord::get_db_block]
 # TRUNK NETS
 # The trunk is every net on the way from a clock port to a clock gate's CLK pin,
 # through the buffers of the tree. It is routed on M6 and M7 alone, by the router's
-# per-net layer rule in the hook that the tool settings name.
+# per-net layer rule in the hook that the tool settings name. The way to each SRAM's
+# clock pin, up to the port or its clock gate, keeps to the same layers, since its
+# last wire can run 70 um to a window bank and broke the 60 ps clock transition
+# limit on the lower layers.
 set ::clock_trunk_nets {}
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_pins [$inst findITerm CLK]
+  } elseif {[$inst isBlock]} {
+    lappend clock_pins [$inst findITerm clk]
   }
-  set net [[$gate findITerm CLK] getNet]
+}
+foreach pin $clock_pins {
+  set gate [$pin getInst]
+  set net [$pin getNet]
   while {$net ne "NULL"} {
     if {[lsearch -exact $::clock_trunk_nets [$net getName]] < 0} {
       lappend ::clock_trunk_nets [$net getName]
@@ -23,13 +32,16 @@ foreach gate [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      break
+    }
     if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
       utl::error FLW 981 "[$gate getName] is clocked through [$net getName], which no port or tree buffer drives"
     }
     set net [[$driver findITerm A] getNet]
   }
 }
-utl::info FLW 982 "clock trunk: [llength $::clock_trunk_nets] nets from the clock ports to the gates"
+utl::info FLW 982 "clock trunk: [llength $::clock_trunk_nets] nets from the clock ports to the gates and SRAMs"
 
 if {[info exists ::env(CLOCK_TRUNK_HOOK)] && $::env(CLOCK_TRUNK_HOOK) ne ""} {
   source $::env(CLOCK_TRUNK_HOOK)

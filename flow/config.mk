@@ -26,13 +26,12 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NL
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # FLOORPLAN
-# Core 3:2, on the 2.16 um step at which the rows (0.27 um) and the M4 tracks
-# (0.048 um) meet. The window banks (84 um) above the block buffer (46.8 um), with
-# at least 14 um between, need 144.8 um of height. At 18 lanes the cells need more:
-# 155.52 um places them at 55% with the macros, which leaves room under 62% for the
-# clock tree and repair. The outline is fixed at RTL freeze.
-export CORE_WIDTH ?= 233.28
-export CORE_HEIGHT ?= 155.52
+# Core 3:2, long side east-west, at 52% utilization from the cell and macro area of
+# the frozen RTL (Dravite-VQE plan, RTL freeze and outline): 606 rows of 0.27 um
+# and 4545 sites of 0.054 um. The window banks (84 um) above the block buffer
+# (46.8 um), with at least 14 um between, need 144.8 um of the 163.62 um height.
+export CORE_WIDTH ?= 245.43
+export CORE_HEIGHT ?= 163.62
 export CORE_MARGIN_UM = 2.16
 export CORE_AREA := $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); \
   printf "%.3f %.3f %.3f %.3f", m, m, m + $(CORE_WIDTH), m + $(CORE_HEIGHT) }')

@@ -129,7 +129,7 @@ idle-power-report: $(if $(POWER_GIVEN),,idle-power-activity)
 LAYOUT_DIR := $(HANDOFF_DIR)/layout
 LAYOUT_UTILIZATION_PCT ?= 52
 LAYOUT_UTILIZATION_TOLERANCE_PCT ?= 2
-LAYOUT_FROZEN ?= 0
+LAYOUT_FROZEN ?= 1
 LAYOUT_SLVT_LIMIT_PCT ?= 25
 .PHONY: layout-checks
 layout-checks:

@@ -12,7 +12,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -21,6 +21,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 # A full-width stack under an M8 strap leaves M6 pads 1.6 um tall, over M6's
 # 0.64 um width limit, so it keeps six rows of cuts. M8 repeats every 10.8 um, so
 # that no SRAM supply bar is more than about 5 um of thin M5 strap from a stack.
+# M9 repeats every 10.8 um too: at 21.6 um the east SRAM column of the derived
+# outline had a VSS strap above it and no VDD strap, and VDD dropped 2.03%.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 6 -max_columns 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

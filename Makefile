@@ -250,18 +250,21 @@ check-floorplan: $(PLACE_DB)
 equiv: $(PLACE_DB)
 	$(call equivalence_check,$(BUILD)/equivalence,$(EQ_NETLIST))
 
+# Synthesis and the flow leave scan_en free (VQE_SCAN_EN_FREE, exported above), and
+# the sign-off command must not inherit that: its functional mode holds scan_en low.
+SIGNOFF := env -u VQE_SCAN_EN_FREE signoff
 SIGNOFF_JOBS := 8
 
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 signoff-early: $(PLACE_DB)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 # FULL SIGN-OFF
 # Every stage from an empty build folder to GDS, then the sign-off command and the
 # project's own reports on the routed layout. Each step runs even when an earlier one
-# failed, and its verdict is printed. Sign-off takes about 36 GB at four jobs.
+# failed, and its verdict is printed. Sign-off runs at four jobs, about 80 minutes.
 SIGNOFF_FULL_JOBS := 4
 SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
@@ -270,7 +273,7 @@ SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-check
 
 .PHONY: signoff signoff-full
 signoff-full:
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS)
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS)
 
 signoff:
 	rm -rf $(BUILD)

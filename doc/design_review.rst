@@ -93,8 +93,9 @@ current design.
      - high
      - One level of gating. Every gate sits beside its unit on the M6-M7 trunk,
        synthesis infers no gates, and register enables stay in logic.
-     - clock report on the routed database: at least 99.6% of every gate's
-       root-to-gate length on M6-M7
+     - clock report on the routed database: at least 99.5% of every gate's
+       root-to-gate length on M6-M7 (layout route-11), and each gate within
+       the middle 80% of its registers
    * - DR-8
      - The window banks' branch runs 147.5 um of trunk, a gate and 134 um back
        west, about 320 ps against 212 ps for a middle lane. That is about

@@ -736,8 +736,10 @@ hold a window bank (84 um) above the block buffer (46.8 um) with a channel of
 at least 14 um, 144.8 um in all. On a core of 220.32 by 146.88 um the 18 lanes
 placed at 62.5%, and a 226.8 by 151.2 um core congested (peak RUDY 106%) and
 missed timing by 18.5 ps (run records place-03 to place-05). The trial
-floorplan therefore uses a core of 233.28 by 155.52 um (3:2, 55.6% placed,
-run record place-06). The outline is fixed at RTL freeze from the placed area.
+floorplan therefore used a core of 233.28 by 155.52 um (3:2, 55.6% placed,
+run record place-06) until the RTL was frozen. The layout now uses the outline
+derived from the area at freeze, 245.43 by 163.62 um (section RTL freeze and
+outline).
 
 Placement
 ~~~~~~~~~
@@ -773,8 +775,8 @@ The layout follows the data flow from the west inputs to the east records.
 - Macros keep north or mirrored orientations, with no rotation. The gap between
   two macros side by side is either nothing or at least 14 um, because narrower
   row segments get no tap cells. The rows between the banks and the block
-  buffer below them (about 25 um in the trial floorplan) run on past both
-  macros, so that gap needs no minimum.
+  buffer below them (32.8 um) run on past both macros, so that gap needs no
+  minimum.
 
 Pins
 ~~~~
@@ -796,8 +798,8 @@ Pins
      - ``axil_``, ``irq``, clocks, resets, ``scan_``
      - 150
 
-The 392 west pins on 143 um need an average pitch of 0.36 um, about seven M4
-tracks.
+The 392 west pins on the 163.6 um edge need an average pitch of 0.42 um,
+about eight M4 tracks.
 ``core_clk`` sits at the middle of the south edge and ``ctrl_clk`` beside it.
 
 The floorplan, pin placement, grid and clock structure are scripts that find
@@ -864,9 +866,11 @@ the clock tree, repair and scan, and the tap cells:
 A 3:2 rectangle of 40,140 um2 is 245.4 by 163.6 um. On the row height of
 0.27 um and the site width of 0.054 um that becomes 606 rows and 4545 sites,
 a core of 245.43 by 163.62 um (40,157 um2, 52.0%), long side east-west. The
-trial core of 233.28 by 155.52 um used so far is at 57.5%. Moving the
-floorplan to the derived outline is the next layout step. The macro and pin
-placement scripts find their objects by query and scale with the core.
+trial core of 233.28 by 155.52 um was at 57.5%. The macro and pin placement
+scripts find their objects by query and scale with the core, so only the core
+size changed. On the derived outline the routed layout (run records route-05
+and signoff-03, layout route-11) holds 12,700 um2 of standard cells and taps,
+52.1% with the macros.
 
 
 Verification

@@ -97,8 +97,47 @@ first three.
   sampled low at two edges at least, so only a shorter reset than allowed would
   show it.
 
-With five survivors that no test can reach, this draw allows at most 25 of 30
-over all modules, one short of the bar. The mutant check therefore stays open.
+With five survivors that no test at the ports can reach, this draw allowed at
+most 25 of 30 over all modules, one short of the bar.
+
+Access counts
+-------------
+
+The plan now states how often each SRAM is enabled: a window bank once in each
+search cycle of its own frame type and once for each fill beat written to it,
+the block buffer 32P + 16 times a block, and no SRAM while the engine is idle.
+The SRAM models count their enabled edges and writes in a package that the
+testbench reads, and the workload, stall and small runs compare the counts with
+the schedule (36,544 or 36,512 for each bank and 67,200 for the block buffer in
+the workload run at 18 lanes). The idle run checks that no SRAM is enabled from
+START to the end of the idle period, and in 1,000 cycles after the last record
+of its 1x1 frame. The checks read the models and never the design, so they hold
+on netlists too.
+
+Each was seen to fail on a mutated copy of the RTL built outside the repository:
+
+==========================================  ============================================
+Mutant                                      First failing line
+==========================================  ============================================
+bank S0 also read in encoded searches       ``window bank ...u_bank_s0.u_sram enabled
+                                            69982 times with 1984 writes over 120
+                                            blocks, expected one of S0 36544 ...``
+bank E0 enabled in every cycle              ``from START to the end of the idle period:
+                                            fakeram_256x128 ...u_bank_e0.u_sram enabled
+                                            in 22231 cycles``
+block buffer enabled in every cycle         ``block buffer ... enabled 71342 times with
+                                            1920 writes over 120 blocks, expected 67200
+                                            with 1920 writes``
+==========================================  ============================================
+
+Mutants 0, 11 and 111 are now caught, and the check passes: 26 of 30 over all
+modules (86.7%) and 20 of 20 in control logic. The ten runs take 4.8 s of
+simulator time, and coverage is unchanged. In the full sign-off run signoff-03
+the remaining survivors are 4, 29 and 30, the reset values above, which no legal
+input sequence shows. A further survivor in one draw, the test enable of lane
+2's clock gate stuck at 1, only keeps that lane's clock running. Sign-off
+simulates the clock-gate cell from the kit's library rather than from the
+project's model, so no count of gated edges can be made in its runs.
 
 Uncovered
 ---------
@@ -115,5 +154,6 @@ With the final testbench the gate-level check passed its 20 runs on the
 synthesized and routed netlists (544 s), and the ten runs passed in the
 four-state simulator at 24 lanes and in Verilator at 17, 18 and 24 lanes.
 
-Not checked: the six survivors are equivalent by the reasoning above, not by a
-proof, and the mutant bar over all modules is not met.
+Not checked: the remaining survivors are equivalent by the reasoning above, not
+by a proof. The tile and row-above buffers are held to the quiet check in idle
+only, not to exact counts.

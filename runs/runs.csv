@@ -24,3 +24,13 @@ signoff-01,2026-12-21,1844393 + working tree,sign-off of route-03 (open: drop; D
 place-08,2026-12-21,1844393 + working tree,detailed placement (grid-01),19.8,0.0,-20.1,,,20148,83186
 route-04,2026-12-21,1844393 + working tree,GDS (grid-01),19.5,0.0,2.0,3 (0 short of tracks),0,20873,85922
 signoff-02,2026-12-21,1844393 + working tree,sign-off of route-04 (open: mutants),28.8,0.0,3.1,3 (0 short of tracks),0,20754,85922
+place-09,2026-12-21,783cc3d + working tree,detailed placement (derived outline 245.43 x 163.62 um),9.0,0.0,-20.4,,,18797,79210
+route-05,2026-12-21,783cc3d + working tree,GDS (clock report failed: two gates moved by the tree builder),28.5,0.0,0.3,4 (0 short of tracks),0,,
+route-06,2026-12-21,783cc3d + working tree,GDS (gates locked in repair only: no change),,,,,0,,
+route-07,2026-12-21,783cc3d + working tree,GDS (gates locked before the tree; clock transition 73.3 ps failed),,,,2 (0 short of tracks),0,,
+route-08,2026-12-21,783cc3d + working tree,GDS (SRAM clock copy beside the leaf; clock transition 66.9 ps failed),,,,,0,,
+route-09,2026-12-21,783cc3d + working tree,GDS (SRAM clock nets on M6-M7; clock transition 74.9 ps failed),,,,,0,,
+route-10,2026-12-21,35912f9,GDS (SRAM clock feeds),29.8,0.0,3.0,2 (0 short of tracks),0,20938,86771
+signoff-03,2026-12-21,35912f9,sign-off of route-10 with --record (failed: drop 2.03% on VDD),29.8,0.0,3.0,2 (0 short of tracks),0,20810,86771
+route-11,2026-12-21,5224088,GDS (M9 every 10.8 um; from a clean checkout),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771
+signoff-04,2026-12-21,5224088,make signoff from a clean checkout (failed: record only; scan_en left free),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771

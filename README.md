@@ -11,43 +11,47 @@ about 60,000 standard cells at synthesis and seven single-port SRAMs.
 
 ![Routed layout](doc/images/routed_layout.png)
 
-The picture is the routed layout of run route-04 (233.28 x 155.52 um core): the four
-window banks along the north-west, the block buffer at the south-west, the row-above
-and tile buffers on the east edge, and the clock trunk on M6 and M7.
+The picture is the routed layout of run route-11 on the 245.43 x 163.62 um core:
+the four window banks along the north-west, the block buffer at the south-west,
+the row-above and tile buffers on the east edge, and the clock trunk on M6 and M7.
 
 ## Targets and results
 
-The RTL is frozen at commit 9e272b5. Unless a row says otherwise, the figures come
-from commit 58f3a4c: the testbench figures from its sign-off bench check, the layout
-figures from the full sign-off run signoff-02 on route-04 (both modes, SS, TT and FF)
-and from the project's own reports on that layout. Figures that rest on the SRAMs'
+The RTL is frozen at commit 9e272b5. The figures come from `make signoff` run from
+a clean checkout of commit 5224088 (run record signoff-03): its full sign-off run
+signoff-04 on the layout that it built (route-11), in both modes at SS, TT and FF,
+and the project's own reports on that layout. Figures that rest on the SRAMs'
 typical-only timing views (power, drop, paths through the SRAMs) are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate | at most 640 cycles per block | 594 | testbench `test=workload` |
 | Record latency from the last search cycle | at most 16 cycles | 14 | testbench `test=workload` |
-| Core clock 1.1 GHz at SS 0.63 V 100 C, 5% OCV, +4% ageing | setup slack >= 0 | +28.8 ps | signoff-02 |
-| Hold, fast corner included | hold slack >= 0 | +3.1 ps (FF) | signoff-02 |
-| Clock skew, SRAM clock pins included | at most 80 ps | 33.7 ps | clock report |
-| Insertion delay at SS with ageing | at most 350 ps | 264.8 ps | clock report |
-| Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.6% overall, at least 99.4% per gate | clock report |
-| Max transition at SS aged, clock / data | 60 ps / 120 ps | 49.6 ps / 89.8 ps | transition report |
-| Idle standard-cell power against sustained | at most 15% | 6.7% (3.39 mW against 50.77 mW, typical corner) | idle-power report |
-| Static IR drop per rail, SRAMs at 3 mW | at most 2% | 1.14% | signoff-02 |
-| SLVT share | at most 25% of cells | 4.3% | layout checks |
-| Signal layers | M1-M7 | M2-M7, nothing on M8-M9 | signoff-02 |
+| Core clock 1.1 GHz at SS 0.63 V 100 C, 5% OCV, +4% ageing | setup slack >= 0 | +29.6 ps | signoff-04 |
+| Hold, fast corner included | hold slack >= 0 | +3.6 ps (FF) | signoff-04 |
+| Clock skew, SRAM clock pins included | at most 80 ps | 27.9 ps | clock report |
+| Insertion delay at SS with ageing | at most 350 ps | 262.7 ps | clock report |
+| Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.6% overall, at least 99.5% per gate | clock report |
+| Max transition at SS aged, clock / data | 60 ps / 120 ps | 51.1 ps / 92.5 ps | transition report |
+| Idle standard-cell power against sustained | at most 15% | 6.9% (3.49 mW against 50.77 mW, typical corner) | idle-power report |
+| Static IR drop per rail, SRAMs at 3 mW | at most 2% | 0.88% VDD, 0.77% VSS | signoff-04 |
+| SLVT share | at most 25% of cells | 4.7% (4,070 of 86,771) | layout checks |
+| Signal layers | M1-M7 | M2-M7, nothing on M8-M9 | signoff-04, layout checks |
 | Pin edges | streams west, records east, the rest south | all 610 pins on their edges | layout checks |
-| Utilization at RTL freeze, 3:2 outline | 52% | 57.5% on the trial core; the 52% outline (245.43 x 163.62 um) is derived, not yet built | signoff-02, Dravite-VQE plan |
+| Utilization at RTL freeze, 3:2 outline | 52% | 52.1% on 245.43 x 163.62 um, 1.5:1 | layout checks |
 | Cell count at the set LANES | about 50,000 (LANES 17..24) | 60,481 at LANES 18 (33,417 at 17) | synth-07, synth-05 |
-| DRC, LVS, routing | clean | 0 markers, LVS clean | signoff-02 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off coverage check |
-| Mutants | 85% all, 70% control | 83% all (25 of 30), 95% control | sign-off mutant check |
+| DRC, LVS, routing | clean | 0 markers, LVS clean | signoff-04 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | signoff-04 |
+| Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 20 of 20 control | signoff-04 |
 
 ## Status
 
-The design is not signed off: the full sign-off run ends SIGNOFF OPEN, with the
-mutant score in all modules as its only open item (signoff/pending).
+The design is not signed off. `make signoff` from a clean checkout of commit
+5224088 (signoff-04) passed every sign-off design check and all six of the
+project's reports, and ended SIGNOFF FAIL on the record check alone: make passed
+the flow's free `scan_en` setting to the sign-off command, so its timed endpoints
+and exceptions differed from the recorded run. The Makefile is fixed (a894e06);
+the sign-off step has not yet run again with the fix.
 
 Closed:
 
@@ -55,21 +59,25 @@ Closed:
   review table with every finding's test or run (Dravite-VQE design review), and
   the reference model with its cases (model/, tests/cases/).
 - The RTL at full size with LANES set to 18 from the first synthesis count, passing
-  all ten testbench runs at 17, 18 and 24 lanes, and frozen.
+  all ten testbench runs at 17, 18 and 24 lanes, and frozen at 9e272b5.
 - Constraints for both modes, scan (16 chains, flushed in the scan shift
-  simulation), the clock tree with its M6-M7 trunk, routing, GDS and every sign-off
-  check but the mutants.
+  simulation), the clock tree with its M6-M7 trunk, the derived 52% outline,
+  routing and GDS.
+- `make signoff` from a clean checkout (signoff-04): every sign-off design check
+  and all six of the project's reports passed.
+- Mutants: 26 of 30 over all modules and 20 of 20 in control logic, after the
+  testbench began to check the SRAM access counts against the plan.
 
-Open:
+Open and noticed:
 
-- Mutants: 25 of 30 over all modules against 26. The five survivors change no port
-  under legal inputs (run record mutants), so better tests alone cannot catch them.
-- The floorplan is still the trial core at 57.5%; the derived 52% outline is the
-  next layout step, and the layout check at freeze fails until then.
-- `make signoff` has not yet run end to end from a clean checkout; its parts were
-  run one by one on the same layout.
-- About 6,600 hold buffers remain, half of them on scan-in paths, and hold at FF has
-  3.1 ps to spare.
+- Three mutants survive (reset values in the SAD lanes and pooling that no legal
+  reset shows), with the reasoning in run record mutants; it is not a proof.
+- About 7,200 hold buffers, many of them on scan-in paths; reordering the chains by
+  clock leaf would remove most. Hold at FF has 3.6 ps to spare.
+- Global routing leaves 2 gcell edges over the router's reserve on M6, none short
+  of tracks.
+- The SRAMs draw 15.7 mW in idle (their clocks are not gated); this is outside the
+  standard-cell limit and reported beside it.
 
 ## Building and testing
 
@@ -77,11 +85,12 @@ The test command is `make test` (what CI runs through `.ci/run`). It runs the
 sign-off command on the lock, the design description, the testbench, coverage and the
 mutants, the flow through detailed placement with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on
-the placed DEF, and the floorplan and scan check. It takes about ten minutes on 15
-cores.
+the placed DEF, and the floorplan and scan check. It took 14 minutes on 15 cores
+from a clean checkout with an empty HOME.
 
-`make signoff` rebuilds every stage from an empty build folder to GDS, runs the
-sign-off command in full and then the project's own reports: the clock report, the
+`make signoff` rebuilds every stage from an empty build folder to GDS (about five
+minutes), runs the sign-off command in full (about 80 minutes at
+four jobs) and then the project's own reports: the clock report, the
 transition report, the idle-power report, the layout checks, the scan shift
 simulation and the four-state simulation after reset. Other targets: `make synth`,
 `make place`, `make route`, `make final`, `make equiv`, `make check-floorplan`,

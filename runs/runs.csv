@@ -34,3 +34,4 @@ route-10,2026-12-21,35912f9,GDS (SRAM clock feeds),29.8,0.0,3.0,2 (0 short of tr
 signoff-03,2026-12-21,35912f9,sign-off of route-10 with --record (failed: drop 2.03% on VDD),29.8,0.0,3.0,2 (0 short of tracks),0,20810,86771
 route-11,2026-12-21,5224088,GDS (M9 every 10.8 um; from a clean checkout),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771
 signoff-04,2026-12-21,5224088,make signoff from a clean checkout (failed: record only; scan_en left free),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771
+signoff-05,2026-12-21,a894e06,sign-off step of make signoff on the clean build of route-11 (SIGNOFF PASS),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771

@@ -104,7 +104,21 @@ step.
 signoff-05: the sign-off step again
 -----------------------------------
 
-Not run yet: the sign-off step of ``make signoff`` with the fix of a894e06.
+``make signoff-full SIGNOFF_FULL_DIR=build/signoff/full-2``, the sign-off step of
+``make signoff``, ran again at commit a894e06 on the same clean build of route-11
+and took 75 minutes::
+
+  PASS  ir           2 of 2 items passed, 3098 s
+  PASS  drc          3 of 3 items passed, 4266 s
+  PASS  mutants      2 of 2 items passed, 4498 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dravite_vqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With ``scan_en`` held low in the functional mode, 61,328 endpoints are timed and
+10 exceptions apply, as recorded. Setup (+29.6 ps at SS aged) and hold (+3.6 ps
+at FF) are the same as in signoff-04, and so are the drop, DRC, LVS, coverage
+and mutant figures. The layout, the netlist and the six project reports are
+those of signoff-04, since nothing was rebuilt.
 
 Summary
 -------

@@ -20,7 +20,8 @@ the row-above and tile buffers on the east edge, and the clock trunk on M6 and M
 The RTL is frozen at commit 9e272b5. The figures come from `make signoff` run from
 a clean checkout of commit 5224088 (run record signoff-03): its full sign-off run
 signoff-04 on the layout that it built (route-11), in both modes at SS, TT and FF,
-and the project's own reports on that layout. Figures that rest on the SRAMs'
+and the project's own reports on that layout. signoff-05 repeated the sign-off
+step on the same build at commit a894e06 and reads the same slacks. Figures that rest on the SRAMs'
 typical-only timing views (power, drop, paths through the SRAMs) are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
@@ -46,12 +47,15 @@ typical-only timing views (power, drop, paths through the SRAMs) are estimates.
 
 ## Status
 
-The design is not signed off. `make signoff` from a clean checkout of commit
-5224088 (signoff-04) passed every sign-off design check and all six of the
-project's reports, and ended SIGNOFF FAIL on the record check alone: make passed
-the flow's free `scan_en` setting to the sign-off command, so its timed endpoints
-and exceptions differed from the recorded run. The Makefile is fixed (a894e06);
-the sign-off step has not yet run again with the fix.
+The design is signed off: SIGNOFF PASS in run signoff-05 (29 checks passed, the
+rest not applicable), on the layout that `make signoff` built from a clean
+checkout. That `make signoff` (signoff-04, commit 5224088) passed every design
+check and all six of the project's reports, and failed only the record check,
+because make passed the flow's free `scan_en` setting to the sign-off command.
+With the Makefile fixed (a894e06), the sign-off step of `make signoff`
+(`make signoff-full`) ran again on the same clean build and passed. Timing and
+coverage figures are the same in both runs except the record's two counts.
+signoff/pending is empty.
 
 Closed:
 
@@ -63,8 +67,8 @@ Closed:
 - Constraints for both modes, scan (16 chains, flushed in the scan shift
   simulation), the clock tree with its M6-M7 trunk, the derived 52% outline,
   routing and GDS.
-- `make signoff` from a clean checkout (signoff-04): every sign-off design check
-  and all six of the project's reports passed.
+- `make signoff` from a clean checkout (signoff-04) with all six of the project's
+  reports passing, and SIGNOFF PASS on that build (signoff-05).
 - Mutants: 26 of 30 over all modules and 20 of 20 in control logic, after the
   testbench began to check the SRAM access counts against the plan.
 

@@ -86,3 +86,7 @@ max = 640
 [[goal]]
 figure = "bench_record_latency_cycles"   # FIGURE record_latency_cycles, worst block
 max = 16
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 52% utilization, 3:2, 249.75 x 167.94 um die
+max = 41950

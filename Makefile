@@ -124,13 +124,13 @@ place: $(PLACE_DB)
 
 # CLOCK TREE
 # The SRAMs' clock pins come off before the tree and join its register leaves after
-# it, the SDC is read again with propagated clocks, and timing is repaired at the
-# slow and fast corners.
+# it, the scan chains are stitched again by gate and leaf, the SDC is read again with
+# propagated clocks, and timing is repaired at the slow and fast corners.
 CTS_DB := $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha: FORCE | $(PLACE_DB)
 	$(call stamp,$(PLACE_DB) $(SDC) flow/config.mk flow/clock_tree_pre.tcl flow/clock_tree_post.tcl \
-	  flow/clock_trunk.tcl $(ROUTER_TRUNK_HOOK),$(flow_tool_settings))
+	  flow/scan_restitch.tcl flow/clock_trunk.tcl $(ROUTER_TRUNK_HOOK),$(flow_tool_settings))
 
 $(CTS_DB): $(STAMPS)/cts.sha
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -187,6 +187,8 @@ $(FINAL_GDS): $(STAMPS)/final.sha
 	$(FLOW) do-gds
 	mkdir -p $(FINAL_VIEWS)
 	for view in def v spef sdc gds; do cp $(RESULTS)/6_final.$$view $(FINAL_VIEWS)/$(TOP).$$view; done
+	cp $(REPORTS)/scan_chains_cts.txt $(FINAL_VIEWS)/scan_chains.txt
+	cp $(REPORTS)/scan_chain_order.txt $(FINAL_VIEWS)/scan_chain_order.txt
 
 .PHONY: final gds
 final gds: $(FINAL_GDS)
@@ -235,6 +237,19 @@ clock-report-check:
 	  CLOCK_REPORT_DIR=$(CLOCK_CHECK_DIR)/report; then echo "the clock report passed a trunk on M3"; exit 1; fi
 	grep -q '^FAIL trunk' $(CLOCK_CHECK_DIR)/report/report.txt
 
+# HOLD BUFFERS BY CLASS
+# The hold buffers of the routed layout, classed by the loads that they reach.
+HOLD_CLASSES_DEF ?= $(FINAL_DEF)
+HOLD_CLASSES_DIR := build/reports/hold_classes
+
+.PHONY: hold-classes
+hold-classes:
+	rm -rf $(HOLD_CLASSES_DIR) && mkdir -p $(HOLD_CLASSES_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" HOLD_DEF=$(HOLD_CLASSES_DEF) \
+	  openroad -no_init -exit scripts/hold_classes.tcl > $(HOLD_CLASSES_DIR)/openroad.log 2>&1 || \
+	  { tail -n 3 $(HOLD_CLASSES_DIR)/openroad.log; exit 1; }
+	grep '^hold_classes: ' $(HOLD_CLASSES_DIR)/openroad.log | tee $(HOLD_CLASSES_DIR)/report.txt
+
 # The small picture of the placed layout for the documents.
 .PHONY: picture
 picture: $(PLACE_DB)
@@ -268,7 +283,7 @@ signoff-early: $(PLACE_DB)
 SIGNOFF_FULL_JOBS := 4
 SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
-  HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v
+  HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
 SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim
 
 .PHONY: signoff signoff-full

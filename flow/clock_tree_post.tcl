@@ -138,6 +138,9 @@ for {set step 0} {$step < 16} {incr step} {
   estimate_parasitics -placement
 }
 
+# SCAN ORDER
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets follow the tree once it is built, so the SDC is read again with
 # propagated clocks.
@@ -148,7 +151,9 @@ read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(FLOW_DIR)/clock_trunk.tcl
 
 # TIMING REPAIR
+# The new chain links and the port ends of the chains are buffered first.
 estimate_parasitics -placement
+repair_design
 repair_timing_helper
 detailed_placement
 foreach gate $::locked_gates {

@@ -170,20 +170,40 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 .PHONY: route
 route: $(ROUTE_DB)
 
+# POST-ROUTE ECO
+# The routed layout is timed in every mode at both corners as sign-off times it, and
+# any setup, hold, slew, capacitance or fanout miss is repaired by sizing and buffering,
+# routed incrementally and filled again. A clean layout passes through unchanged, so
+# 6_1_fill.odb is then a copy of 5_route.odb. The stage fails on any miss it leaves.
+ECO_DB := $(RESULTS)/6_1_fill.odb
+
+$(STAMPS)/eco.sha: FORCE | $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB) $(RESULTS)/5_route.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
+	  flow/eco.tcl flow/eco_check.tcl flow/global_route.tcl flow/clock_trunk.tcl $(ROUTER_TRUNK_HOOK) \
+	  $(ROUTER_FINISH_HOOK),$(flow_tool_settings))
+
+$(ECO_DB): $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/6_* $(RESULTS)/eco_* $(REPORTS)/eco*
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -v '^#' $(REPORTS)/eco.txt
+
+.PHONY: eco
+eco: $(ECO_DB)
+
 # FINAL VIEWS AND GDS
-# The final report extracts the parasitics, and the GDS is merged from the final
+# The final report reads the ECO's 6_1_fill.odb, and the GDS is merged from the final
 # DEF. The hand-off views are copied under final/ with the design's name.
 FINAL_DB := $(RESULTS)/6_final.odb
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 FINAL_VIEWS := $(BUILD)/final
 
-$(STAMPS)/final.sha: FORCE | $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) flow/config.mk flow/final_report.tcl,$(flow_tool_settings))
+$(STAMPS)/final.sha: FORCE | $(ECO_DB)
+	$(call stamp,$(ECO_DB) flow/config.mk flow/final_report.tcl,$(flow_tool_settings))
 
 $(FINAL_GDS): $(STAMPS)/final.sha
-	rm -f $(RESULTS)/6_* && rm -rf $(FINAL_VIEWS)
-	$(FLOW) do-finish
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds && rm -rf $(FINAL_VIEWS)
+	$(FLOW) do-6_final.sdc do-6_report
 	$(FLOW) do-gds
 	mkdir -p $(FINAL_VIEWS)
 	for view in def v spef sdc gds; do cp $(RESULTS)/6_final.$$view $(FINAL_VIEWS)/$(TOP).$$view; done
@@ -192,6 +212,29 @@ $(FINAL_GDS): $(STAMPS)/final.sha
 
 .PHONY: final gds
 final gds: $(FINAL_GDS)
+
+# ECO DEMONSTRATION
+# A copy of the routed layout gets one driver on a critical path swapped for the
+# weakest cell of its kind, with its nets routed again. The ECO stage must find the
+# miss, repair it and pass its own recheck in all four views.
+ECO_DEMO := build/eco_demo
+ECO_DEMO_RESULTS := $(abspath $(ECO_DEMO))/results/asap7/$(TOP)/base
+ECO_DEMO_REPORTS := $(abspath $(ECO_DEMO))/reports/asap7/$(TOP)/base
+ECO_DEMO_FLOW = $(FLOW) WORK_HOME=$(abspath $(ECO_DEMO))
+
+.PHONY: eco-demo
+eco-demo: $(ROUTE_DB)
+	rm -rf $(ECO_DEMO) && mkdir -p $(ECO_DEMO_RESULTS) $(ECO_DEMO_REPORTS)
+	cp $(ROUTE_DB) $(ECO_DEMO_RESULTS)/5_route_clean.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_DEMO_RESULTS)/5_route.sdc
+	$(ECO_DEMO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_plant.tcl RUN_LOG_NAME_STEM=6_0_eco_plant \
+	  ECO_SOURCE_DB=$(ECO_DEMO_RESULTS)/5_route_clean.odb ECO_PLANT_DB=$(ECO_DEMO_RESULTS)/5_route.odb \
+	  ECO_PLANT_SPEF=$(ECO_DEMO_RESULTS)/eco_plant.spef ECO_PLANT_REPORT=$(ECO_DEMO_REPORTS)/eco_plant.txt
+	$(ECO_DEMO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cat $(ECO_DEMO_REPORTS)/eco_plant.txt
+	grep -v '^#' $(ECO_DEMO_REPORTS)/eco.txt
+	grep -q 'violations in the sign-off views, repairing' $(ECO_DEMO_REPORTS)/eco.txt
+	grep -q 'repaired, and clean in all four views' $(ECO_DEMO_REPORTS)/eco.txt
 
 # ROUTED PICTURE
 .PHONY: routed-picture

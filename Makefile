@@ -327,7 +327,8 @@ SIGNOFF_FULL_JOBS := 4
 SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
-SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim
+SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
+  hold-classes mutant-proofs
 
 .PHONY: signoff signoff-full
 signoff-full:
@@ -393,3 +394,6 @@ clean:
 # NETLIST SIMULATIONS AND HAND-OFF REPORTS
 include tools/checks.mk
 include tools/power.mk
+
+# PROOFS OF THE MUTANTS THAT NO PORT SHOWS
+include tests/mutants/proofs.mk

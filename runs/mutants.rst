@@ -154,6 +154,150 @@ With the final testbench the gate-level check passed its 20 runs on the
 synthesized and routed netlists (544 s), and the ten runs passed in the
 four-state simulator at 24 lanes and in Verilator at 17, 18 and 24 lanes.
 
-Not checked: the remaining survivors are equivalent by the reasoning above, not
-by a proof. The tile and row-above buffers are held to the quiet check in idle
+Not checked: the tile and row-above buffers are held to the quiet check in idle
 only, not to exact counts.
+
+Proofs of the remaining survivors
+---------------------------------
+
+Three mutants of the sign-off draw still survive the testbench. Each changes
+one reset value at 18 lanes:
+
+============  ==========================  ==========================================
+Mutant        Place                       Change
+============  ==========================  ==========================================
+4             ``vqe_sad_lane.sv:70``      ``active`` of lane 4 resets to 1
+30            ``vqe_sad_lane.sv:70``      ``tap`` of lane 7 resets to 2
+29            ``vqe_pooling.sv:77``       ``sum_valid`` has no reset
+============  ==========================  ==========================================
+
+We looked for a legal port sequence that shows one of them and found none, so
+no test was added. A core reset clears the aligner's row flags and the
+scheduler's read ages at its first edge, and the first row after it always
+comes with a pass load, whether the reset falls in mid-pass, lasts exactly the
+two edges allowed or is followed at once by START. A control reset alone
+leaves the core domain untouched. With a legal reset, ``sum_valid`` is 0
+after the second reset edge.
+
+We therefore proved each mutant equal to the RTL by sequential equivalence
+from reset. Each proof compares the original module with a copy that has the
+mutant's patch from ``tests/mutants/``:
+
+- Both copies start from one arbitrary power-up state. Up to two edges with
+  any reset value follow, as the synchronizer's own power-up state gives them,
+  then the two reset edges of the shortest legal reset. Every later reset
+  lasts two edges at least.
+- All other inputs are free in every cycle.
+- A gated module sees only its enabled edges, and every reset edge is enabled
+  because the gates are forced open during reset. A closed gate only repeats a
+  state, so a model clocked at every edge covers every gating pattern.
+- The proofs run in SymbiYosys with Yosys's ``read_slang``, by k-induction
+  with Yices. Helper assertions, proved along with the outputs, make the
+  induction close.
+
+Mutant 30 is proved at lane level with every input free. Lane 7 takes no row
+while ``active`` is 0, and the pass load that sets ``active`` also sets
+``tap``, so the differing tap never reaches ``sad``. Both lane proofs compare
+``sad`` from power-up on, which covers every cycle after the reset.
+
+Mutant 4 needs the lane's context. The lane proof assumes that after a reset
+a lane gets no row before a pass load. A second proof shows this on the
+scheduler, the aligner, the reset synchronizer and the aligner's and lane 4's
+clock gates, with clocks as signals and every other input free (PDR). It uses
+the project's model of the gate cell, and repeats the two enable flops and
+gate connections of the top level.
+
+Mutant 29 is proved on the pooling unit with the tile SRAM cut out. Both
+copies read the same free word, which holds as long as their SRAM pins agree.
+Compared in every cycle, the proof fails in the first cycle after the reset,
+because the mutant loads ``tile_sum``, ``tile_rec_last`` and the other tile
+registers at the second reset edge::
+
+  failed assertion pooling_reset_proof._witness_.check_278 at pooling_reset_proof.sv:130.7-130.59 step 2
+
+Those registers reach no port. The record queue takes ``tile_rec`` and
+``tile_rec_last`` only with ``tile_rec_valid``, and the SRAM ignores the
+address without ``ce`` and the data without ``we``. The proof compares them
+under those conditions, and ``tile_rec_valid``, ``frame_done``,
+``frame_score`` and ``ce`` in every cycle.
+
+Results
+-------
+
+The proofs run with ``make mutant-proofs`` and the controls with
+``make mutant-controls``, each in ``build/mutants/NAME``. The lane proofs
+close by induction at depth 4 and the pooling proof at depth 6.
+
+==============  ===================================  ========  ========
+Proof           Scope                                Result    Time
+==============  ===================================  ========  ========
+4               lane 4 and its mutant, rows only     pass      65 s
+                after a pass load
+4-rows          rows only after a pass load:         pass      2 s
+                scheduler, aligner, synchronizer,
+                gates
+29              pooling unit and its mutant, SRAM    pass      2 s
+                cut out
+30              lane 7 and its mutant                pass      71 s
+==============  ===================================  ========  ========
+
+The four took 2 min 23 s together, with at most two processes at a time, and
+2 min 46 s in a later run beside a sign-off run::
+
+  SBY 18:08:58 [proof] summary: successful proof by k-induction.
+  mutant 4: proved
+  SBY 18:09:01 [proof] summary: engine_0 (abc pdr) returned PASS
+  mutant 4-rows: proved
+  SBY 18:09:04 [proof] summary: successful proof by k-induction.
+  mutant 29: proved
+  SBY 18:10:15 [proof] summary: successful proof by k-induction.
+  mutant 30: proved
+
+Each harness was seen to fail on a mutant that changes its outputs. The three
+controls took 13 s together (16 s in the later run):
+
+====================  =====================================  ==========================
+Control               Change                                 First failing assertion
+====================  =====================================  ==========================
+lane-control          ``valid_a`` of lane 7 resets to 1      helper, ``valid_a`` equal,
+                                                             step 1
+pooling-control       ``tile_rec_valid`` resets to 1         output ``tile_rec_valid``,
+                                                             step 2
+rows-control          the aligner's row flags reset to 1     no row before a pass load,
+                                                             step 3
+====================  =====================================  ==========================
+
+::
+
+  SBY 18:10:24 [proof] summary:   failed assertion lane_reset_proof._witness_.check_704 at lane_reset_proof.sv:153.5-153.49 step 1
+  control lane-control: counterexample found
+  SBY 18:10:26 [proof] summary:   failed assertion pooling_reset_proof._witness_.check_273 at pooling_reset_proof.sv:128.7-128.61 step 2
+  control pooling-control: counterexample found
+  SBY 18:10:28 [proof] summary:   failed assertion lane_rows_proof._witness_.check_677 at lane_rows_proof.sv:220.5-220.31 step 3
+  control rows-control: counterexample found
+
+With its helpers taken out, the lane control fails on ``sad`` itself at step 3.
+
+The equivalence checker's reset mode was tried first. On lane 7 (mutant 30)
+it gave no answer in 300 s (exit 2), and on the pooling unit (mutant 29) it
+found ``tile_rec`` different, since it compares every output in every cycle.
+It has no way to hold later resets to two edges or to assume the lane's rows,
+so the open prover stands in for it here. ``tools/logs`` has its lines.
+
+Not shown
+---------
+
+- The proofs are at 18 lanes, for lanes 4 and 7 as drawn.
+- That a gated model is covered by one clocked at every edge is argued above,
+  not proved by the tool.
+- The conditions on ``tile_rec``, ``tile_rec_last`` and the SRAM pins of
+  mutant 29 come from reading the record queue and the SRAM model, not from a
+  proof that includes them.
+- The rows proof has no assumption, and its control shows that the lane clock
+  and the row flags reach the assertion. A cover of a row after a pass load
+  needs about 230 steps with the clock as a signal, and the cover run was
+  stopped at step 58 after 3 min. A simulation of the same model, with both
+  streams always valid and a 1x1 frame, reached such a row at cycle 113. That
+  simulation is not part of the targets.
+- Sign-off still counts the three as survivors, because its own proof starts
+  from zeros with the reset free and has a time limit of about a minute.

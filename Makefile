@@ -397,3 +397,6 @@ include tools/power.mk
 
 # PROOFS OF THE MUTANTS THAT NO PORT SHOWS
 include tests/mutants/proofs.mk
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

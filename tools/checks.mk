@@ -14,9 +14,9 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # The kit's cell models, renamed for every threshold voltage, with the project's own
 # clock gate model in place of the kit's.
-$(CHECKS_CELLS): scripts/asap7_cell_models.py $(CHECKS_MODELS)
+$(CHECKS_CELLS): scripts/asap7_cell_models.tcl $(CHECKS_MODELS)
 	mkdir -p $(@D)
-	python3 scripts/asap7_cell_models.py --skip $(CHECKS_MODELS) -o $@
+	tclsh scripts/asap7_cell_models.tcl --skip $(CHECKS_MODELS) -o $@
 
 # $(call check_result,LOG): passes only on the simulator's exit 0 and a last line PASS.
 check_result = test $$status -eq 0 && test "$$(tail -n 1 $(1))" = PASS
@@ -33,7 +33,7 @@ scan-shift-sim: $(CHECKS_CELLS)
 	sha256sum $(CHECK_NETLIST) > $(SCAN_SHIFT_DIR)/netlist.sha256
 	printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MODELS) $(SCAN_SHIFT_DIR)/netlist.v tb/scan_shift_tb.sv \
 	  > $(SCAN_SHIFT_DIR)/files.f
-	@trace=0; python3 scripts/scan_chains.py $(SCAN_SHIFT_DIR)/netlist.v \
+	@trace=0; tclsh scripts/scan_chains.tcl $(SCAN_SHIFT_DIR)/netlist.v \
 	  $(if $(wildcard $(SCAN_CHAIN_LIST)),--flow-list $(SCAN_CHAIN_LIST)) \
 	  --table $(SCAN_SHIFT_DIR)/chains.mem --report $(SCAN_SHIFT_DIR)/chains.txt || trace=1; \
 	$(CHECKS_SIM) -nospecify -f $(SCAN_SHIFT_DIR)/files.f --top scan_shift_tb \

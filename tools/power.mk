@@ -90,7 +90,7 @@ define power_activity
 	  -timeout $$((end * 1000)) --status $(POWER_DIR)/$(1).status --status-ended > $(POWER_DIR)/$(1)_window.log 2>&1; \
 	  grep -q "^timeout " $(POWER_DIR)/$(1).status && ! grep -qE 'CHECK FAILED|BENCH FAIL' $(POWER_DIR)/$(1)_window.log || \
 	  { cat $(POWER_DIR)/$(1).status; tail -n 5 $(POWER_DIR)/$(1)_window.log; echo "FAIL $(1): the window run did not end at $$end ns"; exit 1; }; \
-	  python3 scripts/saif_activity.py $(POWER_DIR)/$(1).saif --scope vqe_tb/dut --window-ns $$start $$end \
+	  tclsh scripts/saif_activity.tcl $(POWER_DIR)/$(1).saif --scope vqe_tb/dut --window-ns $$start $$end \
 	    --tolerance-ns $(POWER_PERIOD_NS) -o $(POWER_DIR)/$(1)_window.tsv
 endef
 
@@ -102,7 +102,7 @@ idle-power-activity:
 	$(if $(POWER_SPEF),cp $(HANDOFF_SPEF) $(POWER_SPEF))
 	sha256sum $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SPEF) >> $(POWER_DIR)/inputs.sha256
 	mkdir -p $(POWER_DIR)/cells
-	python3 scripts/asap7_cell_models.py --skip $(POWER_MODELS) -o $(POWER_CELLS)
+	tclsh scripts/asap7_cell_models.tcl --skip $(POWER_MODELS) -o $(POWER_CELLS)
 	printf '%s\n' $(POWER_CELLS) $(POWER_MODELS) $(POWER_NETLIST) tb/vqe_tb.sv > $(POWER_DIR)/files.f
 	$(call power_activity,idle,idle_start_ns,idle_end_ns,)
 	$(call power_activity,workload,workload_start_ns,workload_end_ns,$(POWER_WORKLOAD_NS))
@@ -115,8 +115,8 @@ idle-power-report: $(if $(POWER_GIVEN),,idle-power-activity)
 	rm -rf $(POWER_ANALYSIS_DIR) && mkdir -p $(POWER_ANALYSIS_DIR)
 	sha256sum $(POWER_LAYOUT) $(POWER_NETLIST) $(POWER_SPEF) $(POWER_IDLE_SAIF) $(POWER_WORKLOAD_SAIF) \
 	  > $(POWER_ANALYSIS_DIR)/inputs.sha256
-	python3 scripts/saif_activity.py $(POWER_IDLE_SAIF) --scope vqe_tb/dut -o $(POWER_ANALYSIS_DIR)/idle.tsv
-	python3 scripts/saif_activity.py $(POWER_WORKLOAD_SAIF) --scope vqe_tb/dut -o $(POWER_ANALYSIS_DIR)/workload.tsv
+	tclsh scripts/saif_activity.tcl $(POWER_IDLE_SAIF) --scope vqe_tb/dut -o $(POWER_ANALYSIS_DIR)/idle.tsv
+	tclsh scripts/saif_activity.tcl $(POWER_WORKLOAD_SAIF) --scope vqe_tb/dut -o $(POWER_ANALYSIS_DIR)/workload.tsv
 	@$(handoff_env) HANDOFF_DB=$(POWER_LAYOUT) HANDOFF_NETLIST=$(POWER_NETLIST) HANDOFF_SPEF=$(POWER_SPEF) \
 	  LIB_CORNER=$(POWER_CORNER) SIGNOFF_ROLE=$(if $(filter SS,$(POWER_CORNER)),slow,typical) \
 	  REPORT_DIR=$(POWER_ANALYSIS_DIR) IDLE_ACTIVITY=$(POWER_ANALYSIS_DIR)/idle.tsv \

@@ -322,8 +322,9 @@ signoff-early: $(PLACE_DB)
 # FULL SIGN-OFF
 # Every stage from an empty build folder to GDS, then the sign-off command and the
 # project's own reports on the routed layout. Each step runs even when an earlier one
-# failed, and its verdict is printed. Sign-off runs at four jobs, about 80 minutes.
-SIGNOFF_FULL_JOBS := 4
+# failed, and its verdict is printed. SIGNOFF_FLAGS=--release applies the release
+# bars.
+SIGNOFF_FULL_JOBS := 8
 SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
@@ -332,7 +333,7 @@ SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-check
 
 .PHONY: signoff signoff-full
 signoff-full:
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS)
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	rm -rf $(BUILD)

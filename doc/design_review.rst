@@ -2,8 +2,9 @@ Dravite-VQE design review
 =========================
 
 The architecture and the sign-off limits were reviewed before any design work.
-Rows DR-1 to DR-11 are the findings of that review, and rows SR-1 to SR-3 the
-cases of the second review of the plan. Every fix is in Dravite-VQE plan and
+Rows DR-1 to DR-11 are the findings of that review, rows SR-1 to SR-3 the
+cases of the second review of the plan, and rows CR-1 to CR-4 the findings of the
+review of the first signed-off layout (route-11). Every fix is in Dravite-VQE plan and
 Dravite-VQE interface as they stand. Every run named below has been run on the
 current design.
 
@@ -167,3 +168,42 @@ current design.
        the start of the same frame.
      - ``test=core_reset`` (reset at a frame boundary and in mid-frame, START,
        a full frame checked against the reference model)
+   * - CR-1
+     - route-11 carries 7,193 hold buffers, 8% of its cells, and FF hold slack
+       is +3.6 ps. 4,292 of them sit on scan shift paths, because the chains
+       were stitched by location before the tree and neighbours in a chain
+       hang from different gates and leaves. 1,154 sit on SRAM inputs, whose
+       clock came about 24 ps after the launching registers at FF.
+     - medium
+     - The chains are stitched again after the tree, in the order gate, leaf
+       and placement, and each SRAM clock is fed two levels above its leaf.
+       Scan hold buffers fell to 41 and SRAM ones to 744.
+     - run record hold-01, ``make hold-classes``, scan shift simulation in
+       ``make signoff``
+   * - CR-2
+     - The requirements list ECO scripts among the deliverables, and the flow
+       has no post-route ECO stage. A miss found after routing can only be
+       mended by running the flow again.
+     - medium
+     - The ECO stage times both modes at SS aged and FF on the routed database,
+       repairs what misses with legal placement and incremental routing, and
+       fails on anything left. It runs in every build.
+     - run record eco-01 (``make eco-demo``, a planted setup miss repaired)
+   * - CR-3
+     - Three mutants survive (reset values of ``active`` and ``tap`` in SAD
+       lanes 4 and 7, and ``sum_valid`` in pooling). The reasoning that no
+       legal reset shows them is written down but not shown by a run.
+     - low
+     - No port test can show them, so each is proved equal to the RTL by
+       sequential equivalence from an arbitrary power-up state through a legal
+       reset (k-induction), with controls that a port does see failing. The
+       design and the draw are unchanged, and sign-off still counts them as
+       survivors.
+     - ``make mutant-proofs`` and ``make mutant-controls``, run record mutants
+   * - CR-4
+     - The die-area goal of the limits (at most 41,950 um2, the outline at RTL
+       freeze) is not yet judged by sign-off.
+     - low
+     - The locked limits are copied, and the die of 249.75 x 167.94 um
+       (41,943 um2) is unchanged.
+     - signoff-06 (goal ``die_area_um2``, 41,943 um2)

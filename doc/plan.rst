@@ -788,10 +788,10 @@ Pins
    * - Edge
      - Ports
      - Pins
-   * - west (M4)
+   * - west (M6)
      - ``win_`` and ``cur_``
      - 392
-   * - east (M4)
+   * - east (M6)
      - ``rec_``
      - 68
    * - south (M5)
@@ -799,7 +799,7 @@ Pins
      - 150
 
 The 392 west pins on the 163.6 um edge need an average pitch of 0.42 um,
-about eight M4 tracks.
+about six M6 tracks.
 ``core_clk`` sits at the middle of the south edge and ``ctrl_clk`` beside it.
 
 The floorplan, pin placement, grid and clock structure are scripts that find

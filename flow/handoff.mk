@@ -83,11 +83,13 @@ $(HANDOFF_LIBS): $(HB)/$(TOP)_%.lib: $(HB)/$(TOP)_func_%.sdc $(HANDOFF_WORK)/$(T
 	  > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
 # SCAN CHAIN ORDER
-# Traced from the netlist, and compared with the flow's own chain list where there
-# is one.
-$(HB)/$(TOP)_scan_chains.txt: $(HB)/$(TOP).v scripts/scan_chains.tcl
+# Traced from the netlist, and compared with the chain list that the flow wrote when
+# it stitched the chains again after the clock tree.
+HANDOFF_CHAIN_LIST ?= $(REPORTS)/scan_chains_cts.txt
+
+$(HB)/$(TOP)_scan_chains.txt: $(HB)/$(TOP).v scripts/scan_chains.tcl $(HANDOFF_CHAIN_LIST)
 	@mkdir -p $(HANDOFF_WORK)/scan
-	tclsh scripts/scan_chains.tcl $< $(if $(wildcard $(SCAN_CHAIN_LIST)),--flow-list $(SCAN_CHAIN_LIST)) \
+	tclsh scripts/scan_chains.tcl $< --flow-list $(HANDOFF_CHAIN_LIST) \
 	  --table $(HANDOFF_WORK)/scan/chains.mem \
 	  --report $(HANDOFF_WORK)/scan/chains.txt --order $@ > $(HANDOFF_WORK)/scan/trace.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/scan/trace.log; exit 1; }

@@ -35,3 +35,6 @@ signoff-03,2026-12-21,35912f9,sign-off of route-10 with --record (failed: drop 2
 route-11,2026-12-21,5224088,GDS (M9 every 10.8 um; from a clean checkout),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771
 signoff-04,2026-12-21,5224088,make signoff from a clean checkout (failed: record only; scan_en left free),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771
 signoff-05,2026-12-21,a894e06,sign-off step of make signoff on the clean build of route-11 (SIGNOFF PASS),29.6,0.0,3.6,2 (0 short of tracks),0,20810,86771
+route-12,2026-12-21,c785ce9,GDS (scan stitched again after the tree; SRAM clocks two levels above their leaf; ECO stage found nothing),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
+signoff-06,2026-12-21,c785ce9,sign-off of route-12 with --record (SIGNOFF PASS),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
+eco-01,2026-12-21,c785ce9,ECO stage on a copy of route-12 with a planted setup miss (-10.1 ps; repaired to +7.1 ps in the stage's own view),7.1,0.0,2.0,,0,,

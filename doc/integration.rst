@@ -1,0 +1,550 @@
+Dravite-VQE integration notes
+=============================
+
+Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 81,630 placed cells
+and seven single-port SRAMs on a die of 249.75 x 167.94 um (core 245.43 x
+163.62 um). The chip carries four copies, one per channel. These notes give the
+chip team what it needs to place, supply, clock and time the block. The ports
+and registers themselves are specified in Dravite-VQE interface.
+
+The figures below come from the routed layout of run route-12, its sign-off run
+signoff-06 (SIGNOFF PASS) and the project's reports on the same layout. Figures
+that ``make handoff`` computes from that layout are marked "hand-off views of
+route-12".
+
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the layout that
+the sign-off configuration names, with a SHA256SUMS file of every view and of
+the layout that it was written from. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``dravite_vqe.gds``
+     - the GDS that sign-off checked
+   * - ``dravite_vqe.lef``
+     - abstract: outline, every pin with its layer and shape, M1 to M7 blocked
+       over the whole die, the M8 straps as obstructions, VDD and VSS as M9 pins
+   * - ``dravite_vqe_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models at SS 0.63 V 100 C with the ageing derate, at TT and at FF,
+       from the routed netlist and its extracted parasitics
+   * - ``dravite_vqe.v``
+     - the routed netlist, without fillers, decaps and taps
+   * - ``dravite_vqe_supplies.v``
+     - the routed netlist with VDD and VSS on every cell, fillers, decaps and taps
+       included, for layout-against-netlist checks
+   * - ``dravite_vqe_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics for each timing corner
+   * - ``dravite_vqe_func_SS.sdc`` and the other five
+     - constraints for each mode (``func``, ``shift``) and corner, with every
+       port delay resolved to a number
+   * - ``dravite_vqe_scan_chains.txt``
+     - every chain in shift order, one scan flop a line
+   * - ``dravite_vqe_clocks.txt``
+     - least, mean and most clock arrival over the register and SRAM clock pins,
+       and the skew, for each clock at each corner
+   * - ``dravite_vqe_clock_report.txt``
+     - skew, insertion delay and the trunk's share on M6 and M7, at SS with ageing
+   * - ``dravite_vqe_transition_report.txt``
+     - worst transitions on clock and data nets, at SS with ageing
+   * - ``dravite_vqe_idle_power_report.txt``
+     - idle and sustained standard-cell power, at TT
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction under each corner's name. The timing models were written one corner
+a session, from the resolved functional SDC without its ``set_driving_cell``
+lines, so that no arc counts a port driver. The SDC files need neither a
+register pin nor sign-off's helper (section Port budgets).
+
+
+Pins
+----
+
+All 610 signal pins lie on the edges that the requirements give them. Positions
+are pin centres along the edge, in um from the die's lower-left corner (y on
+the west and east edges, x on the south edge), from the hand-off views of
+route-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 10 18 20
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Notes
+   * - window fill ``win_tdata``
+     - 128
+     - west
+     - M6
+     - 139.41 to 155.66
+     -
+   * - window fill ``win_tvalid``, ``win_tlast``, ``win_tuser``
+     - 3
+     - west
+     - M6
+     - 91.92, 139.28, 139.15
+     -
+   * - window fill ``win_tready``
+     - 1
+     - west
+     - M6
+     - 91.79
+     -
+   * - current blocks ``cur_tdata``
+     - 256
+     - west
+     - M6
+     - 9.87 to 54.16
+     -
+   * - current blocks ``cur_tvalid``, ``cur_tlast``, ``cur_tuser``, ``cur_tready``
+     - 4
+     - west
+     - M6
+     - 70.42 to 77.07
+     -
+   * - block records ``rec_tdata``
+     - 64
+     - east
+     - M6
+     - 75.28 to 91.15
+     -
+   * - block records ``rec_tvalid``, ``rec_tlast``, ``rec_tuser``, ``rec_tready``
+     - 4
+     - east
+     - M6
+     - 74.26 to 74.77
+     -
+   * - AXI4-Lite ``axil_``
+     - 112
+     - south
+     - M5
+     - 40.43 to 122.80
+     - ``axil_awprot``, ``axil_arprot`` unread
+   * - ``irq``
+     - 1
+     - south
+     - M5
+     - 112.91
+     -
+   * - ``core_clk``
+     - 1
+     - south
+     - M5
+     - 124.86
+     - middle of the edge
+   * - ``ctrl_clk``
+     - 1
+     - south
+     - M5
+     - 113.00
+     -
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - 2
+     - south
+     - M5
+     - 126.92, 190.48
+     -
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - south
+     - M5
+     - 127.02 to 209.68
+     -
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - 137.48
+     -
+
+Each pin is one shape on its track at the die edge, 69 by 32 nm on M6 and 24 by
+84 nm on M5. The LEF gives every shape, and the hand-off's pin check compares
+them with the DEF that sign-off read.
+
+
+Clocks
+------
+
+``core_clk`` runs at 1.1 GHz (909.1 ps) and ``ctrl_clk`` at 550 MHz (1818.2
+ps). Both come from the same PLL, and every rising edge of ``ctrl_clk`` must
+fall on a rising edge of ``core_clk``. The two domains exchange data every
+cycle with no synchronizer, so the two clocks must reach the block's pins
+aligned. Any offset between the two pins adds to the skew between the domains
+inside the block. Each clock has its own tree in the block, and the ``ctrl_clk``
+tree is balanced to the ``core_clk`` tree.
+
+Insertion delay is the late arrival of the rising edge at a register or SRAM
+clock pin, counted from the block's clock pin. Skew is the spread of that
+arrival over all sinks of the clock. The figures are from the hand-off views of
+route-12, with ageing at SS only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 14 14 14 16
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Least (ps)
+     - Mean (ps)
+     - Most (ps)
+     - Skew (ps)
+   * - SS aged
+     - ``core_clk``
+     - 14,472
+     - 217.1
+     - 247.2
+     - 265.9
+     - 48.8
+   * - SS aged
+     - ``ctrl_clk``
+     - 369
+     - 237.9
+     - 249.0
+     - 250.8
+     - 12.9
+   * - TT
+     - ``core_clk``
+     - 14,472
+     - 162.3
+     - 183.3
+     - 197.6
+     - 35.3
+   * - TT
+     - ``ctrl_clk``
+     - 369
+     - 179.3
+     - 185.4
+     - 186.7
+     - 7.3
+   * - FF
+     - ``core_clk``
+     - 14,472
+     - 136.3
+     - 152.9
+     - 165.3
+     - 29.0
+   * - FF
+     - ``ctrl_clk``
+     - 369
+     - 151.1
+     - 154.8
+     - 156.0
+     - 4.9
+
+The ``core_clk`` sinks include the seven SRAM clock pins, which are clocked one
+buffer stage ahead of the registers and are the earliest sinks in the table. Over
+both clocks together the clock report on route-12 read 48.0 ps of skew and
+266.0 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.6% of the
+trunk on M6 and M7. Over the registers alone sign-off read 26.2 ps of skew
+(signoff-06). For balancing the four engines, the chip's tree should take the mean
+arrival as each engine's insertion delay at that corner. The timing models give
+the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+clock pin, as a table over the clock's input transition.
+
+
+Port budgets
+------------
+
+The budgets below are the external delays as signed off, counted from the mean
+clock arrival at the port registers. Minimum delays are 0 ps. In the sign-off
+constraints each delay names the register nearest that mean as its reference
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Mode ``func``
+     - Mode ``shift`` (10 ns)
+   * - ``win_``
+     - 500 ps
+     - 3 ns
+   * - ``cur_``, ``rec_``
+     - 365 ps
+     - 3 ns
+   * - ``scan_in``, ``scan_out``
+     - 365 ps
+     - 3 ns
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+   * - ``axil_`` and ``irq``
+     - 900 ps
+     - 3 ns
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - one period of the pin's own clock (``set_max_delay``), no hold
+     - as ``func``
+
+The resolved SDC files replace each reference pin by the clock's arrival at
+that pin, early or late as the check sees it: an input delay is the budget plus
+the late arrival for setup and plus the early arrival for hold, and an output
+delay is the budget less the early arrival for setup and less the late arrival
+for hold. Input paths then time exactly as signed off. Sign-off credits each
+output path with the clock path that its register shares with the reference
+pin, which a number cannot carry, so output paths come out tighter than signed
+off by up to the early-to-late spread at the pin, never looser.
+
+.. list-table:: Clock arrival at the reference pins, hand-off views of route-12
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - ``core_clk`` early (ps)
+     - ``core_clk`` late (ps)
+     - ``ctrl_clk`` early (ps)
+     - ``ctrl_clk`` late (ps)
+   * - SS aged
+     - 206.4
+     - 246.8
+     - 210.0
+     - 249.2
+   * - TT
+     - 159.0
+     - 183.2
+     - 162.7
+     - 185.5
+   * - FF
+     - 133.6
+     - 152.4
+     - 136.3
+     - 155.0
+
+``make handoff`` checks the functional SDC at SS and FF and the shift SDC at SS
+in plain OpenSTA, against the signed-off SDC read with its helper on the same
+netlist and SPEF. check_setup must report the same and the input paths must
+agree within 0.5 ps. The output paths, and with them the worst path of the
+design, may be tighter by up to the spread but never looser. On route-12 at SS
+the resolved file gave 88.3 ps of output setup slack and 48.9 ps of output hold
+slack, against 128.6 and 89.1 ps with the reference pins, and the input paths
+agreed within 0.2 ps (hand-off views of route-12).
+
+
+Resets
+------
+
+Each reset pin is asynchronous and is sampled as data by a two-flop
+synchronizer in its own domain. The timing at the pins is specified in
+Dravite-VQE interface, section Resets.
+
+- At power-up both pins are held low, with both clocks running, until each has
+  been sampled low at two rising edges of its own clock. The two resets may be
+  released in either order.
+- Where k is the first edge that samples a pin low, a handshake of that domain
+  can still complete at edge k+1. Its ready and valid outputs are low just after
+  that edge, and no handshake completes from edge k+2 on.
+- Where m is the first edge that samples the pin high again, the first cycle
+  after the reset lies between edges m+1 and m+2, and a transfer can complete at
+  edge m+2.
+
+After a core reset alone the core is stopped with ``win_tready`` and
+``cur_tready`` low, and a record not yet taken is dropped. The control
+registers keep their values and stay readable. To restart, software positions
+the frame-fetch DMA and the reconstruction loop at the start of the same frame
+and writes START, whose write must take effect at edge m+2 of the core reset or
+later. ENABLE is still set from before the reset. The rate controller must
+treat a core reset as the end of the record stream.
+
+After a control reset alone every control register returns to its reset value,
+so ENABLE is 0 and the core stops at its next block boundary. Setting ENABLE
+again resumes at the same place.
+
+
+Scan
+----
+
+Scan has 16 chains and shifts at 100 MHz on both clocks. Chains 0 to 14 hold
+the ``core_clk`` flops and chain 15 the ``ctrl_clk`` flops, so no chain mixes the
+domains. The reset synchronizers and the SRAMs are not on the chains. The
+figures are from the hand-off views of route-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Clock
+     - Scan flops each
+     - Inverting
+   * - 0, 3, 7, 11
+     - ``core_clk``
+     - 963
+     - yes
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``core_clk``
+     - 964
+     - no
+   * - 15
+     - ``ctrl_clk``
+     - 367
+     - yes
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops give only
+QN, so a chain inverts where it has an odd count of inverting stages, as the
+table says. Every ``scan_out`` bit is its chain's last flop ANDed with
+``scan_en``.
+
+- ``scan_en`` is static in each mode: low in functional mode and high through a
+  shift. Sign-off holds it by case analysis in both modes, so a change of
+  ``scan_en`` is not timed in the block. It drives the scan enable of every scan
+  flop and the test enable of every clock gate, so every gate is open during
+  shift.
+- The functional SDC holds ``scan_en`` at 0 by case analysis, so the timing
+  models have no arc on ``scan_en``, and the ``scan_out`` outputs are constant 0
+  in functional mode.
+- In the ``shift`` mode every port has a 3 ns budget at the 10 ns period. No
+  timing model is written for that mode, and the chip times shift with the
+  netlist, the SPEF and ``dravite_vqe_shift_*.sdc``.
+
+
+Power
+-----
+
+The block has one supply, VDD at 0.63 V (SS), 0.70 V (TT) or 0.77 V (FF), and
+VSS. Both are pins on M9 only, as full-height straps 1.6 um wide from y = 2.151
+to 165.789 um. The chip's grid connects there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 28 30
+
+   * - Layer
+     - Net
+     - Straps
+     - Centres (um)
+     - Extent
+   * - M9, vertical
+     - VSS
+     - 23
+     - x = 7.56 + 10.8 k, k = 0 to 22
+     - pins, full height
+   * - M9, vertical
+     - VDD
+     - 22
+     - x = 10.76 + 10.8 k, k = 0 to 21
+     - pins, full height
+   * - M8, horizontal
+     - VSS
+     - every 10.8 um
+     - y = 7.56 + 10.8 k
+     - obstructions, x = 2.59 to 247.59
+   * - M8, horizontal
+     - VDD
+     - every 10.8 um
+     - y = 10.76 + 10.8 k
+     - obstructions, x = 2.59 to 247.59
+
+The grid is that of route-12 (M9 every 10.8 um since route-11). The chip's M9
+straps must land on the block's M9 pins, at the same 10.8 um pitch and offsets
+for each net, so that every strap of the block is fed from above. The block's own M8 straps stand as obstructions in the abstract, and the
+chip routes no M8 across them.
+
+.. list-table:: Power at TT, the project's idle-power report on route-12
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run of the testbench
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - sustained (``test=workload``)
+     - 49.97
+     - 21.63
+     - 71.60
+   * - idle (``test=idle``)
+     - 3.49
+     - 15.71
+     - 19.20
+
+Idle standard-cell power is 7.0% of sustained (limit 15%). The SRAMs have only
+typical timing and power views, so their share is an estimate, as is every
+figure that includes it. Their clocks are not gated, which is why they draw
+most of the idle power. Sign-off's own power figure for the workload is 92.29 mW
+(signoff-06), with its own activity.
+
+Static drop at SS, with every SRAM taken as 3 mW and the supply fed at the M9
+pins, is 0.92% on VDD and 0.84% on VSS (signoff-06), against 2%. The block is flat, so its share of the chip's drop budget is this
+figure, and the chip's own grid adds to it.
+
+
+Timing corners and derates
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Corner
+     - Libraries
+     - Derates
+   * - SS aged
+     - SS, 0.63 V, 100 C
+     - cells early 0.95 and late 1.092 (5% OCV times 4% ageing), nets early
+       0.95 and late 1.05, SRAMs early 0.90 and late 1.144
+   * - TT
+     - TT, 0.70 V, 25 C
+     - cells and nets early 0.95 and late 1.05, SRAMs early 0.90 and late 1.10
+   * - FF
+     - FF, 0.77 V, 0 C
+     - as TT
+
+Clock uncertainty is 27 ps for setup and 8 ps for hold at every corner. The
+maximum transition is 120 ps on data nets and 60 ps on clock nets. The SRAMs'
+typical views are used at every corner, hence their wider derate.
+
+.. list-table:: Worst slack in ps, signoff-06
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - SS aged
+     - TT
+     - FF
+   * - setup, ``func``
+     - +32.6
+     - +200.0
+     - +246.4
+   * - hold, ``func``
+     - +15.0
+     - +11.6
+     - +5.2
+   * - setup, ``shift``
+     - +873.8
+     - +885.1
+     - +892.0
+   * - hold, ``shift``
+     - +15.0
+     - +11.6
+     - +5.2
+
+
+Known limits
+------------
+
+- The SRAMs have typical views only. Power, drop and every path through an SRAM
+  are estimates at every corner.
+- Hold at FF has 5.2 ps to spare inside the block. Flat timing at the chip can
+  read hold a few ps worse than the block alone, so the chip should time the
+  block flat at FF with the netlist and SPEF.
+- The timing models and the resolved SDC files are written from the router's
+  own extraction. Sign-off extracts again with its own tool, and the two differ
+  by a few ps on the worst paths: the router's own timing read 23.2 ps of setup
+  slack at SS on route-12, where sign-off read 32.6 ps (signoff-06).
+- Output port delays in the resolved SDC files are pessimistic by up to the
+  early-to-late clock spread at the reference pin, as described under Port
+  budgets.
+- The abstract carries no antenna figures for the pins. The chip's router
+  cannot see the block's share of an antenna on a net that crosses the edge.
+- No timing model is written for the shift mode.
+- 2,316 hold buffers remain in the layout, 961 of them on port paths and 744 on
+  SRAM inputs (run record hold-01).

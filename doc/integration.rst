@@ -32,8 +32,9 @@ the layout that it was written from. None of them is committed.
      - abstract: outline, every pin with its layer and shape, M1 to M7 blocked
        over the whole die, the M8 straps as obstructions, VDD and VSS as M9 pins
    * - ``dravite_vqe_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models at SS 0.63 V 100 C with the ageing derate, at TT and at FF,
-       from the routed netlist and its extracted parasitics
+     - timing models at SS 0.63 V 100 C, at TT and at FF, from the routed netlist
+       and its extracted parasitics; the derates are in the setup and hold arcs
+       only (section Timing corners and derates)
    * - ``dravite_vqe.v``
      - the routed netlist, without fillers, decaps and taps
    * - ``dravite_vqe_supplies.v``
@@ -290,10 +291,10 @@ The resolved SDC files replace each reference pin by the clock's arrival at
 that pin, early or late as the check sees it: an input delay is the budget plus
 the late arrival for setup and plus the early arrival for hold, and an output
 delay is the budget less the early arrival for setup and less the late arrival
-for hold. Input paths then time exactly as signed off. Sign-off credits each
-output path with the clock path that its register shares with the reference
-pin, which a number cannot carry, so output paths come out tighter than signed
-off by up to the early-to-late spread at the pin, never looser.
+for hold. Input paths then time exactly as signed off. Sign-off times an output
+from the late arrival at its reference pin for setup and from the early arrival
+for hold, so with the resolved numbers the output paths come out tighter than
+signed off by up to the early-to-late spread at the pin, never looser.
 
 .. list-table:: Clock arrival at the reference pins, hand-off views of route-12
    :header-rows: 1
@@ -437,12 +438,12 @@ to 165.789 um. The chip's grid connects there.
      - VSS
      - every 10.8 um
      - y = 7.56 + 10.8 k
-     - obstructions, x = 2.59 to 247.59
+     - obstructions, x = 2.400 to 245.712 or 247.590
    * - M8, horizontal
      - VDD
      - every 10.8 um
      - y = 10.76 + 10.8 k
-     - obstructions, x = 2.59 to 247.59
+     - obstructions, x = 2.592 to 245.960 or 247.590
 
 The grid is that of route-12 (M9 every 10.8 um since route-11). The chip's M9
 straps must land on the block's M9 pins, at the same 10.8 um pitch and offsets
@@ -498,7 +499,19 @@ Timing corners and derates
      - FF, 0.77 V, 0 C
      - as TT
 
-Clock uncertainty is 27 ps for setup and 8 ps for hold at every corner. The
+Clock uncertainty is 27 ps for setup and 8 ps for hold at every corner.
+
+The timing models carry these derates in their setup and hold arcs at the
+inputs, but their clock-to-output arcs are written without them. The chip must derate the block's instance as its own
+cells, for example at SS::
+
+  set_timing_derate -cell_delay -late 1.092 [get_cells u_engine]
+  set_timing_derate -cell_delay -early 0.95 [get_cells u_engine]
+
+Read back so under a chip-side top at SS, the model timed every interface within
+3.4 ps of the flat netlist, on the safe side (run record handoff-01). Without the
+derate its outputs read 36 to 49 ps too much setup slack and 16 to 22 ps too
+much hold slack. The
 maximum transition is 120 ps on data nets and 60 ps on clock nets. The SRAMs'
 typical views are used at every corner, hence their wider derate.
 
@@ -540,6 +553,9 @@ Known limits
   own extraction. Sign-off extracts again with its own tool, and the two differ
   by a few ps on the worst paths: the router's own timing read 23.2 ps of setup
   slack at SS on route-12, where sign-off read 32.6 ps (signoff-06).
+- The timing models' delay arcs carry no derate, and the chip must derate the
+  block's instance (section Timing corners and derates). Only the SS model was
+  read back; TT and FF were not.
 - Output port delays in the resolved SDC files are pessimistic by up to the
   early-to-late clock spread at the reference pin, as described under Port
   budgets.

@@ -188,3 +188,47 @@ handoff-check-test: $(HB)/$(TOP).lef $(HB)/$(TOP)_func_SS.sdc $(HANDOFF_CHECKS)/
 	if $(call handoff_sta,$(HANDOFF_BAD_SDC),func_SS,$(HANDOFF_CHECKS)/reference_func_SS.dict) > $(HANDOFF_BAD)/sdc.log 2>&1; \
 	  then echo "the SDC check passed a reference pin"; exit 1; fi
 	grep '^FAIL' $(HANDOFF_BAD)/sdc.log
+
+# READ-BACK
+# The views read back as the chip team reads them. The abstract and the DEF go through the
+# database's own LEF and DEF readers, and the SS timing model is timed under a chip-side top
+# against the block's flat timing with its signed-off constraints. The pin check above runs
+# as well, since it reads the same two files as text.
+HANDOFF_READBACK := $(HANDOFF_WORK)/readback
+READBACK_TOP := tests/integration/readback_top
+# The model's input arcs came within 1.7 ps of the flat timing on route-12, on the same
+# extraction. Its delay arcs, derated at the chip, may read a few ps tighter.
+READBACK_TOLERANCE_PS ?= 2.0
+READBACK_PESSIMISM_PS ?= 5.0
+readback_sta = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" DESIGN_TOP=$(TOP) \
+  HANDOFF_CORNER=SS SIGNOFF_ROLE=slow VQE_SCAN_EN_FREE= READBACK_TABLE=$(HANDOFF_READBACK)/flat_SS.dict \
+  READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) READBACK_PESSIMISM_PS=$(READBACK_PESSIMISM_PS)
+
+$(HANDOFF_READBACK)/flat_SS.dict: $(HB)/$(TOP).v $(HB)/$(TOP)_SS.spef constraints/func.sdc flow/handoff_readback.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(readback_sta) READBACK_VIEW=flat READBACK_NETLIST=$(HB)/$(TOP).v READBACK_SPEF=$(HB)/$(TOP)_SS.spef \
+	  READBACK_SDC=constraints/func.sdc $(HANDOFF_STA) flow/handoff_readback.tcl > $@.log 2>&1 \
+	  || { tail -n 5 $@.log; exit 1; }
+	test -s $@
+
+$(HANDOFF_READBACK)/timing_SS.txt: $(HB)/$(TOP)_SS.lib $(HB)/$(TOP)_clocks.txt $(HB)/$(TOP)_func_SS.sdc \
+    $(READBACK_TOP).v $(READBACK_TOP).sdc $(HANDOFF_READBACK)/flat_SS.dict
+	$(readback_sta) READBACK_VIEW=model READBACK_LIBRARY=$(HB)/$(TOP)_SS.lib READBACK_NETLIST=$(READBACK_TOP).v \
+	  READBACK_TOP=$(notdir $(READBACK_TOP)) READBACK_SDC=$(READBACK_TOP).sdc READBACK_CLOCKS=$(HB)/$(TOP)_clocks.txt \
+	  READBACK_RESOLVED_SDC=$(HB)/$(TOP)_func_SS.sdc $(HANDOFF_STA) flow/handoff_readback.tcl > $@.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) |^handoff_readback: ' $@.log | tee $@.tmp; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $@.tmp)" = "handoff_readback: PASS" && mv $@.tmp $@
+
+$(HANDOFF_READBACK)/abstract.txt: $(HB)/$(TOP).lef $(HB)/$(TOP)_SS.lib $(HANDOFF_LAYOUT_DEF) flow/handoff_readback_abstract.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_FLOW) RUN_SCRIPT=$(CURDIR)/flow/handoff_readback_abstract.tcl RUN_LOG_NAME_STEM=handoff_readback_abstract \
+	  MACRO_MASTERS="$(MACRO_MASTERS)" READBACK_DEF=$(abspath $(HANDOFF_LAYOUT_DEF)) \
+	  READBACK_LEF=$(abspath $(HB)/$(TOP).lef) READBACK_LIBRARY=$(abspath $(HB)/$(TOP)_SS.lib) \
+	  HANDOFF_BLOCKED_LAYERS="$(HANDOFF_BLOCKED_LAYERS)" HANDOFF_STRAP_LAYERS="$(HANDOFF_STRAP_LAYERS)" \
+	  > $@.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) |^handoff_readback_abstract: ' $@.log | tee $@.tmp; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $@.tmp)" = "handoff_readback_abstract: PASS" && mv $@.tmp $@
+
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF_CHECKS)/pins.txt $(HANDOFF_READBACK)/abstract.txt $(HANDOFF_READBACK)/timing_SS.txt

@@ -198,7 +198,9 @@ current design.
        sequential equivalence from an arbitrary power-up state through a legal
        reset (k-induction), with controls that a port does see failing. The
        design and the draw are unchanged, and sign-off still counts them as
-       survivors.
+       survivors. A fourth, mutant 13 (lane 2's gate test enable held high),
+       survived in signoff-06; only the context half of its proof closes, and
+       it stays listed.
      - ``make mutant-proofs`` and ``make mutant-controls``, run record mutants
    * - CR-4
      - The die-area goal of the limits (at most 41,950 um2, the outline at RTL

@@ -301,3 +301,136 @@ Not shown
   simulation is not part of the targets.
 - Sign-off still counts the three as survivors, because its own proof starts
   from zeros with the reset free and has a time limit of about a minute.
+
+Mutant 13, the test enable of lane 2's clock gate
+--------------------------------------------------
+
+Sign-off run signoff-06 drew one more survivor at 18 lanes:
+
+============  ==========================  ==========================================
+Mutant        Place                       Change
+============  ==========================  ==========================================
+13            ``vqe_clock_gate.sv:9``     ``SE`` of lane 2's gate cell held at 1
+============  ==========================  ==========================================
+
+Lane 2's gated clock then runs at every ``core_clk`` edge. Sign-off sets aside
+a mutant that shows only when a gate's test pin rises, but its analysis did not
+finish this time, so the mutant stays a survivor.
+
+We looked for a legal port sequence that shows it and found none, so no test
+was added. A lane gate passes the edges four to eight cycles after each
+window-row read (``read_age[2]`` to ``read_age[6]``, registered once more
+beside the gate). A row read in cycle m reaches the lane
+as a row at m+4, and its last register, ``sad``, takes it at the edge m+8,
+which is the last edge the gate opens for it. While the gate is closed the
+lane is offered no row and no pass load, and its row flags (``row_take``,
+``valid_a``, ``valid_b``) are all 0. An extra edge then only moves zeros along
+the flags and loads pixel, difference and tree registers that nothing reads
+without a flag. ``sad`` holds. The lane clock reaches no port, and the
+testbench reads only ports and the SRAM models, so the mutant changes
+only the lane's clock activity (idle power).
+
+The two copies do differ in ``sad`` after a reset, because ``sad`` has no
+reset and the mutated lane may take edges before the first reset that the
+drawn one does not. The best match uses ``lane_sad`` only in the cycle after
+``pass_capture``, and lane 2 is active in pass 0, so the first capture after a
+reset comes after the lane has loaded ``sad``.
+
+Proofs
+------
+
+The argument is split as it was for mutant 4:
+
+- The lane proof (``tests/mutants/lane_gate_proof.sv``) compares lane 2 on its
+  gate as drawn with a copy on the gate with ``mutant_13.patch`` applied
+  (``SE`` tied to 1), both fed from the same free inputs. The gate enable
+  (``lane_clock_enable``), ``scan_en`` and the reset are free. Each copy powers
+  up in a state of its own. The proof assumes that while the enable and the
+  reset are low, ``row_valid`` and ``pass_load`` are 0 and ``row_valid`` was 0
+  at the last three edges since the reset. It asserts that ``sad`` is equal
+  once the drawn lane has loaded a pass's first row since the reset.
+- The context proof (``tests/mutants/lane_gate_context_proof.sv``) shows that
+  assumption on the scheduler, the aligner, the reset synchronizer, the
+  aligner's and lane 2's gates and lane 2 itself, with the same reset model
+  as the rows proof and every other input free. It also shows that every
+  ``pass_capture`` after a reset comes after lane 2 has loaded its sum.
+- Both run with clocks as signals and the project's model of the gate cell,
+  the lane proof by k-induction with Yices and the context by PDR.
+
+==================  ==========================================  ==========  ========
+Proof               Scope                                       Result      Time
+==================  ==========================================  ==========  ========
+13-context          scheduler, aligner, synchronizer, gates,    pass        3 min 18 s
+                    lane 2: rows only while the gate is open,
+                    capture only after a load
+13                  lane 2 on the drawn and the mutated gate    no answer   16 min 43 s,
+                                                                            stopped
+==================  ==========================================  ==========  ========
+
+::
+
+  SBY 19:48:53 [proof] summary: engine_0 (abc pdr) returned PASS
+  SBY 19:48:53 [proof] DONE (PASS, rc=0)
+  SBY 19:49:08 [proof] engine_0.basecase: Status returned by engine for basecase: pass
+  SBY 19:54:17 [proof] engine_0.induction: ##   0:05:09  Trying induction in step 1..
+  SBY 20:04:17 [proof] engine_0.induction: ##   0:15:09  waiting for solver (10 minutes)
+
+The context proof took 6 min in a later run of ``make mutant-proofs``, which
+now runs it with the four proofs above (8.5 min in all). The lane proof's base
+case passed at depth 4 in 3 s. Its induction had not
+closed at three steps after 5 min and was still in the solver at four steps
+when it was stopped, so mutant 13 is not proved.
+
+Each harness was seen to fail on a mutant that a port sees:
+
+=====================  =======================================  ==========================
+Control                Change                                   First failing assertion
+=====================  =======================================  ==========================
+lane-gate-control      ``ENA`` of lane 2's gate held at 0, so   helper, ``first_b`` equal,
+                       the lane runs only in scan shift         step 1
+gate-context-control   the aligner's row flags reset to 1       no row while the gate is
+                       (the rows control's patch)               closed, step 1
+=====================  =======================================  ==========================
+
+::
+
+  SBY 19:49:03 [proof] summary:   failed assertion lane_gate_proof._witness_.check_583 at lane_gate_proof.sv:138.7-138.51 step 1
+  SBY 19:49:03 [proof] DONE (FAIL, rc=2)
+  SBY 19:45:33 [proof] summary:   failed assertion lane_gate_context_proof._witness_.check_935 at lane_gate_context_proof.sv:259.7-259.40 step 1
+  SBY 19:45:33 [proof] DONE (FAIL, rc=2)
+
+The controls took 8 s and 3 s.
+
+What was tried first
+--------------------
+
+- One proof of both copies of lane 2 in the scheduler and aligner context, by
+  PDR, gave no answer in 20 min and was stopped.
+- The lane proof by PDR gave no answer in 20 min (timeout). By k-induction at
+  depth 8 its base case spent over 5 min on step 6 and the run was stopped.
+- A context control that closes the lane gates one edge early in the scheduler
+  (``lane_clock_next`` without ``read_age[6]``) needs a whole block fill and
+  pass before it fails. PDR found no counterexample in 30 min (timeout), so
+  the control was replaced by the rows control's patch.
+- The first run of that replacement found its counterexample, but SymbiYosys
+  could not replay it on the scheduler's tag arrays (``cycle_age``, indexed
+  from 1), and ended in ERROR. The context proofs now map memories to flops.
+
+Not shown
+---------
+
+- Mutant 13 is not proved and stays a survivor. Only the context half of the
+  argument is proved. ``make mutant-proofs`` runs the context half and leaves
+  the lane half out, and ``make mutant-proof-13`` runs the lane half alone.
+- Sign-off's own analysis set the same mutant aside in signoff-07 (run record
+  signoff-06) and drew another, so whether it counts as a survivor depends on
+  the run.
+- The proofs are at 18 lanes, for lane 2 as drawn.
+- The context proof ties the pixel words to 0, because no assertion depends
+  on them. The lane proof takes them free.
+- That the best match uses ``lane_sad`` only in the cycle after
+  ``pass_capture`` comes from reading it, not from a proof that includes it.
+- No cover shows that a capture is reached in the context proof. The sustained
+  testbench run reaches one in every pass.
+- The mutant raises idle clock activity in lane 2, which only the idle power
+  figure would see.

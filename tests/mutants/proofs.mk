@@ -5,8 +5,12 @@
 # harness's assertions by induction. The controls are mutants that a port does
 # see, and each must end in a counterexample.
 MUTANT_DIR := build/mutants
-MUTANT_PROOFS := 4 4-rows 29 30
-MUTANT_CONTROLS := lane-control pooling-control rows-control
+MUTANT_PROOFS := 4 4-rows 13-context 29 30
+
+# The lane half of mutant 13's proof has not closed (no answer after 16 minutes),
+# so it stays out of the list that must pass; make mutant-proof-13 runs it alone.
+MUTANT_UNDECIDED := 13
+MUTANT_CONTROLS := lane-control pooling-control rows-control lane-gate-control gate-context-control
 
 # Induction depth, and as many steps of base case. The lane proofs close at four,
 # and the pooling unit runs six so that its base case also covers the first
@@ -83,6 +87,74 @@ mutant-proof-4-rows:
 
 mutant-proof-rows-control:
 	$(call rows_proof,rows-control,tests/mutants/mutant_rows-control.patch)
+
+# Mutant 13 holds the test enable of lane 2's clock gate at 1, so the lane is
+# clocked at every edge. The lane proof compares lane 2 on its gate as drawn
+# with a copy on the patched gate. It assumes that while the gate's enable is
+# low the lane is offered no row, has been offered none at the last three
+# edges, and gets no pass load. The context proof shows that on the scheduler,
+# the aligner, the reset synchronizer and the gates, and also that every pass
+# capture after a reset comes after lane 2 has loaded its sum. Both run with
+# clocks as signals, the lane proof by induction and the context by PDR. The
+# lane control holds the patched gate's enable at 0, and the context control
+# reuses the rows control, which sets the aligner's row flags at reset.
+GATE_DEPTH := 4
+gate_files := rtl/vqe_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv rtl/vqe_sad_lane.sv
+context_files := rtl/vqe_reset_sync.sv rtl/vqe_clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+  rtl/vqe_scheduler.sv rtl/vqe_aligner.sv rtl/vqe_sad_lane.sv
+
+# $(call gate_proof,NAME): applies tests/mutants/mutant_NAME.patch to the gate's copy.
+define gate_proof
+	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)
+	cp $(gate_files) tests/mutants/lane_gate_proof.sv $(MUTANT_DIR)/$(1)/
+	patch -s -o - rtl/vqe_clock_gate.sv tests/mutants/mutant_$(1).patch > $(MUTANT_DIR)/$(1)/vqe_clock_gate_mutant.sv
+	sed -i 's/^module vqe_clock_gate /module vqe_clock_gate_mutant /' $(MUTANT_DIR)/$(1)/vqe_clock_gate_mutant.sv
+	grep -q '^module vqe_clock_gate_mutant ' $(MUTANT_DIR)/$(1)/vqe_clock_gate_mutant.sv
+	printf '%s\n' \
+	  "[options]" "mode prove" "multiclock on" "depth $(GATE_DEPTH)" "" \
+	  "[engines]" "smtbmc yices" "" \
+	  "[script]" \
+	  "read_slang -G LANE=2 --top lane_gate_proof lane_gate_proof.sv $(notdir $(gate_files)) vqe_clock_gate_mutant.sv" \
+	  "chformal -remove t:\$$check a:src=*vqe_* %i" \
+	  "prep -top lane_gate_proof" "" \
+	  "[files]" $(addprefix $(abspath $(MUTANT_DIR)/$(1))/,lane_gate_proof.sv $(notdir $(gate_files)) vqe_clock_gate_mutant.sv) \
+	  > $(MUTANT_DIR)/$(1)/proof.sby
+	cd $(MUTANT_DIR)/$(1) && { timeout 1800 sby -f proof.sby > proof.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' proof.log; exit $$status; }
+endef
+
+# $(call gate_context_proof,NAME,PATCH): PATCH, if given, is applied to the aligner's copy.
+# The scheduler's tag arrays are mapped to flops, because the witness of a
+# counterexample cannot be replayed on an array indexed from 1.
+define gate_context_proof
+	rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)
+	cp $(context_files) tests/mutants/lane_gate_context_proof.sv $(MUTANT_DIR)/$(1)/
+	$(if $(2),patch -s -o - rtl/vqe_aligner.sv $(2) > $(MUTANT_DIR)/$(1)/vqe_aligner.sv)
+	printf '%s\n' \
+	  "[options]" "mode prove" "multiclock on" "" \
+	  "[engines]" "abc pdr" "" \
+	  "[script]" \
+	  "read_slang -G LANE=2 --top lane_gate_context_proof lane_gate_context_proof.sv $(notdir $(context_files))" \
+	  "chformal -remove t:\$$check a:src=*vqe_* %i" \
+	  "prep -top lane_gate_context_proof" "memory_map" "" \
+	  "[files]" $(addprefix $(abspath $(MUTANT_DIR)/$(1))/,lane_gate_context_proof.sv $(notdir $(context_files))) \
+	  > $(MUTANT_DIR)/$(1)/proof.sby
+	cd $(MUTANT_DIR)/$(1) && { timeout 1800 sby -f proof.sby > proof.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' proof.log; exit $$status; }
+endef
+
+.PHONY: mutant-proof-13 mutant-proof-13-context mutant-proof-lane-gate-control mutant-proof-gate-context-control
+mutant-proof-13:
+	$(call gate_proof,13)
+
+mutant-proof-13-context:
+	$(call gate_context_proof,13-context,)
+
+mutant-proof-lane-gate-control:
+	$(call gate_proof,lane-gate-control)
+
+mutant-proof-gate-context-control:
+	$(call gate_context_proof,gate-context-control,tests/mutants/mutant_rows-control.patch)
 
 .PHONY: mutant-proofs mutant-controls
 mutant-proofs:

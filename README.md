@@ -21,7 +21,9 @@ The RTL is frozen at commit 9e272b5. The figures come from the layout route-12
 (commit c785ce9: scan chains stitched again after the clock tree, SRAM clocks one
 stage ahead of their registers, the post-route ECO stage), its full sign-off run
 signoff-06 (recorded with `--record`) in both modes at SS, TT and FF, and the
-project's own reports on that layout. Figures that rest on the SRAMs'
+project's own reports on that layout. signoff-07, `make signoff` under the release
+bars from a clean checkout of commit 13ed2c9, rebuilt the same layout byte for byte
+and gave the same figures (run record signoff-06). Figures that rest on the SRAMs'
 typical-only timing views (power, drop, paths through the SRAMs) are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
@@ -44,17 +46,21 @@ typical-only timing views (power, drop, paths through the SRAMs) are estimates.
 | Cell count at the set LANES | about 50,000 (LANES 17..24) | 60,474 at LANES 18 (33,417 at 17) | synth-07, synth-05 |
 | DRC, LVS, routing | clean | 0 markers, LVS clean | signoff-06 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | signoff-06 |
-| Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 20 of 20 control; of the 4 survivors, 3 proved equal from reset, 1 unshown | signoff-06, `make mutant-proofs` |
+| Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 20 of 20 control; of the 4 survivors, 3 proved equal from reset, 1 unshown (27 of 30 in signoff-07) | signoff-06, `make mutant-proofs` |
 
 The layout carries 2,316 hold buffers, against 7,193 in route-11, and 41 of them
 on scan shift paths, against 4,292 (run record hold-01).
 
 ## Status
 
-The design is signed off on route-12: SIGNOFF PASS in run signoff-06 (28 checks
-passed, the rest not applicable), with the six project reports, the hold classes
-and the mutant proofs passing on the same layout. `make signoff` from a clean
-checkout of this commit has not yet run. signoff/pending is empty.
+The design is signed off on route-12. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 13ed2c9 (signoff-07) gave SIGNOFF PASS (29 checks passed,
+the record and the die-area goal among them, the rest not applicable), and all
+eight of the project's steps passed: the clock, transition and idle-power reports,
+the layout checks, the scan shift simulation, the four-state run after reset, the
+hold classes and the mutant proofs. signoff/pending is empty. The commits since
+13ed2c9 add documents, the hand-off read-back and a mutant proof; the release
+section below names the run on the release commit itself.
 
 Closed:
 
@@ -70,16 +76,20 @@ Closed:
 - Hold buffers by class before and after (run record hold-01).
 - Mutants: 26 of 30 over all modules and 20 of 20 in control logic; survivors 4,
   29 and 30 are proved equal to the RTL from a legal reset (run record mutants).
-- Hand-off views (`make handoff`) and the integration notes (Dravite-VQE
+- Hand-off views (`make handoff`), their read-back under a chip-side top (`make
+  handoff-readback`, run record handoff-01) and the integration notes (Dravite-VQE
   integration notes).
 
 Open and noticed:
 
 - Mutant 13 (the test enable of SAD lane 2's clock gate held high, so the lane is
-  clocked in every cycle) survived in signoff-06. Sign-off sets such a mutant aside
-  when its own analysis finishes, and it did not finish this time. No test or
-  proof shows it yet.
-
+  clocked in every cycle) survived in signoff-06; in signoff-07 sign-off's own
+  analysis set it aside. No port test can show it. The context half of its proof
+  passes, the lane half gave no answer in 16 minutes, so it is not shown (run
+  record mutants).
+- The timing models' clock-to-output arcs carry no derate; the chip derates the
+  block's instance, as the integration notes say (run record handoff-01). Only
+  the SS model was read back.
 - The ECO stage's own timing views read a few ps less slack than sign-off (setup
   23.2 against 32.6 ps), most likely from the extraction; not traced.
 - 961 hold buffers stay on port paths and 744 on SRAM inputs, for the reasons in
@@ -126,7 +136,9 @@ into build/handoff/, with a SHA256SUMS file. None of them is committed.
 | Clock arrivals, clock, transition and idle-power reports | dravite_vqe_clocks.txt, _clock_report.txt, _transition_report.txt, _idle_power_report.txt |
 
 The build also checks the LEF's pins against the DEF and times each resolved SDC
-in plain OpenSTA against the signed-off one. The integration notes (doc/) give
+in plain OpenSTA against the signed-off one. `make handoff-readback` reads the LEF
+and the SS model back as the chip team will and compares the port slacks with the
+flat timing. The integration notes (doc/) give
 pins, clocks, budgets, resets, scan and power.
 
 The project needs:
@@ -138,6 +150,17 @@ The project needs:
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD and OpenSTA,
   KLayout, Verilator, SymbiYosys with Yosys and Yices, tclsh with tcllib, Python 3
   and ImageMagick.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is the block as signed off on route-12. A release is
+judged by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, in which
+nothing may be open. signoff-07 passed so on commit 13ed2c9, and run record
+release-1.0 compares the same run on the tagged commit with this README, figure by
+figure. The hand-off views are built by `make handoff` from a clean checkout of
+the same commit. What stays open at the release is listed under Status: mutant 13
+unshown, the timing models' clock-to-output arcs without derates, hold buffers on port
+paths and SRAM inputs, and the SRAMs' ungated idle power.
 
 ## Repository
 

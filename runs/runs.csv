@@ -39,3 +39,4 @@ route-12,2026-12-21,c785ce9,GDS (scan stitched again after the tree; SRAM clocks
 signoff-06,2026-12-21,c785ce9,sign-off of route-12 with --record (SIGNOFF PASS),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
 eco-01,2026-12-21,c785ce9,ECO stage on a copy of route-12 with a planted setup miss (-10.1 ps; repaired to +7.1 ps in the stage's own view),7.1,0.0,2.0,,0,,
 signoff-07,2026-12-21,13ed2c9,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 0 of 9 steps failed),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
+signoff-08,2026-12-21,200b460,make signoff SIGNOFF_FLAGS=--release from a clean checkout of the release (SIGNOFF PASS; 0 of 9 steps failed),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630

@@ -58,9 +58,8 @@ clean checkout of commit 13ed2c9 (signoff-07) gave SIGNOFF PASS (29 checks passe
 the record and the die-area goal among them, the rest not applicable), and all
 eight of the project's steps passed: the clock, transition and idle-power reports,
 the layout checks, the scan shift simulation, the four-state run after reset, the
-hold classes and the mutant proofs. signoff/pending is empty. The commits since
-13ed2c9 add documents, the hand-off read-back and a mutant proof; the release
-section below names the run on the release commit itself.
+hold classes and the mutant proofs. The same run on commit 200b460 (signoff-08)
+passed as well, with the same figures. signoff/pending is empty.
 
 Closed:
 
@@ -153,13 +152,16 @@ The project needs:
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the block as signed off on route-12. A release is
-judged by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, in which
-nothing may be open. signoff-07 passed so on commit 13ed2c9, and run record
-release-1.0 compares the same run on the tagged commit with this README, figure by
-figure. The hand-off views are built by `make handoff` from a clean checkout of
-the same commit. What stays open at the release is listed under Status: mutant 13
-unshown, the timing models' clock-to-output arcs without derates, hold buffers on port
+Release 1.0 (tag `v1.0`) is the block as signed off on route-12. Its build was
+judged on commit 200b460, the last commit that changes anything a build reads:
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (signoff-08) gave
+SIGNOFF PASS with nothing open and all eight project steps passing, and every
+figure of the table above agreed with it. `make handoff` with its read-back and
+check tests also ran from a clean checkout of that commit. The tagged commit adds
+only records and this README (run record release-1.0).
+
+What stays open at the release is listed under Status: mutant 13 unshown, the
+timing models' clock-to-output arcs without derates, the hold buffers on port
 paths and SRAM inputs, and the SRAMs' ungated idle power.
 
 ## Repository

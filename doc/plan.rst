@@ -178,6 +178,8 @@ the row above and the tile sums. Every macro reads in one cycle (data after the
 rising edge that samples ``ce_in`` high), writes full words, and makes one
 access per cycle. The macros ship a typical timing view only, so they carry a
 10% derate at every corner and every figure that rests on them is an estimate.
+Each macro has its own clock gate in its wrapper and sees a clock edge only when
+it is accessed (section SRAM clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +244,49 @@ c >> 2 for every block but the first of its tile, and writes the new sum back
 for every block but the one that completes the tile, whose sum goes into the
 tile record instead. Neither buffer is read before it is written in the same
 frame, so their power-up contents never reach a result.
+
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The macros' timing views charge clock-pin power at every rising edge, with
+``ce_in`` high or not, so a macro on a free-running clock draws nearly its full
+power while it does nothing. Each SRAM wrapper therefore holds a
+``vqe_clock_gate`` (the ASAP7 integrated clock gate) between ``core_clk`` and the
+macro's clock pin.
+
+- The gate's enable is the macro's own ``ce_in`` for that edge, so the macro is
+  clocked exactly at its accesses. The window banks and the block buffer use
+  their chip enables as they are. The row-above and tile buffers used to share
+  the clock of their unit, so their chip enable is ANDed with that unit's gate
+  enable, and they are accessed at exactly the edges at which they were before.
+- The gate's test enable is ``scan_en``, as for every other gate. In shift the
+  macro is therefore clocked at every shift edge with whatever ``ce_in`` and
+  ``we_in`` the shifting flops give, as it was with a free-running clock. The
+  macros are not on the chains and hold nothing that a result needs after a
+  restart (below), so those writes do no harm, and one rule for every gate's
+  test enable keeps the floorplan and scan check and the capture cycle simple.
+  In capture ``scan_en`` is low and the gate follows ``ce_in``.
+- The gate's enable is not forced open in reset. The macros have no reset and
+  need no edges then. The access controls come from reset registers, so from
+  the second reset edge ``ce_in`` is low and the macro stops. After a core reset
+  and START, every word that is read was first written after START (sections
+  Window banks, Block buffer and Row-above and tile buffers), so what the macro
+  held before the reset, or wrote during shift, never reaches a result.
+- A macro's read data is taken only in the cycle after an enabled read, as
+  before. The window and block read registers are clocked only in that cycle,
+  and the weighting and pooling units take the row-above entry and the tile
+  entry in that cycle. With the gate closed the macro's output holds the last
+  word instead of becoming undefined, so nothing relies on it being undefined,
+  and a testbench assertion checks every take (section Verification).
+- The integrated gate latches its enable while the clock is low, so the first
+  edge after a long idle is a whole pulse, and a read right after a write gets
+  two whole edges. The word that a write puts on the output (the old word) is
+  never taken.
+
+The gate sits beside the macro's clock pin and hangs from the ``core_clk`` tree
+above the register leaves (section Clocking). Its enable path is timed as a
+clock-gating check at the slow corner with ageing.
 
 
 Search schedule
@@ -541,10 +586,11 @@ Clocking
 
 The ``core_clk`` pin sits at the middle of the south edge. Its trunk runs north
 on M7 and east and west on M6 to the clock gates. Gating has one level: every
-gate hangs from the trunk and is placed beside the unit it clocks, no gate sits
-below another, and synthesis infers no further gates, so register enables stay
-in logic (DR-7). At least 90% of the routed length from the root to every clock
-gate is on M6 and M7. The leaf trees below the gates stay shallow.
+gate hangs from the trunk and is placed beside the unit or macro it clocks, no
+gate sits below another, and synthesis infers no further gates, so register
+enables stay in logic (DR-7). At least 90% of the routed length from the root to
+every clock gate, the SRAM gates included, is on M6 and M7. The leaf trees below
+the gates stay shallow.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -568,12 +614,22 @@ gate is on M6 and M7. The leaf trees below the gates stay shallow.
    * - optional, one each for ``win_`` and ``cur_``
      - the stream input register
      - a beat can be taken
+   * - window source read, window encoded read
+     - the read registers of that frame type's banks
+     - the cycle after a read of that frame type
+   * - block buffer read
+     - the block buffer's read register
+     - the cycle after a block-buffer read
+   * - one per SRAM (seven gates)
+     - the macro alone
+     - the macro is accessed at that edge (``ce_in``)
 
 Every gate is the ASAP7 integrated clock gate behind the ``vqe_clock_gate``
 wrapper. Its enable is forced open while its domain's synchronized reset is
 asserted, so every gated register sees its reset edges (DR-4), and its test
-enable is ``scan_en``. The scheduler, the record queue, the window and block
-buffers and the reset synchronizers are not gated. The two input-register gates
+enable is ``scan_en``. The SRAM gates are the exception to the reset rule,
+because the macros have no reset. The scheduler, the record queue, the buffers'
+address logic and the reset synchronizers are not gated. The two input-register gates
 are kept for the idle figure and are built only if it needs them.
 
 .. list-table:: Clock tree budget at SS with ageing
@@ -595,9 +651,16 @@ are kept for the idle figure and are built only if it needs them.
    * - skew, the specification's limit
      - 80
 
-Clock buffers and clock gates may be SLVT to meet these budgets (DR-8). The SRAM
-clock pins are sinks of the register tree of their unit and are balanced with
-its registers. ``ctrl_clk`` has its own small tree with its one gate, balanced
+Clock buffers and clock gates may be SLVT to meet these budgets (DR-8). Each
+SRAM gate is fed from the ``core_clk`` tree two buffer levels above the register
+leaf nearest its macro, never through another gate, and its output drives the
+macro's clock pin alone. The gate then takes the place of a leaf buffer, so the
+clock pin is reached about one stage ahead of the registers that the macro
+talks to (218 to 245 ps at SS with ageing in release 1.0). An earlier pin would
+need more hold buffers on the macro's inputs, and a later one would take setup
+from its read data.
+
+``ctrl_clk`` has its own small tree with its one gate, balanced
 to ``core_clk`` because the two domains exchange data every cycle, and its sinks
 are held to the same 80 ps skew against the ``core_clk`` sinks. The sign-off
 skew and insertion figures count registers only, so the project's own clock
@@ -617,7 +680,7 @@ and it acts in three ways, all from the same clock edge:
 
 - it is the synchronous reset of every flop of its domain, so every functional
   register can become a scan flop;
-- it forces every clock gate of its domain open;
+- it forces every clock gate of its domain open, the SRAM gates aside;
 - it gates the domain's ready and valid outputs combinationally.
 
 A pin must be held low for at least two cycles of its clock, so every register
@@ -633,12 +696,15 @@ the ``core_clk`` flops and chain 15 holds the ``ctrl_clk`` flops, so no chain
 mixes the two domains. The core chains differ in length by at most one flop.
 
 - Flops are swapped to scan flops after the floorplan and stitched by location
-  after the first global placement.
+  after the first global placement. After the clock tree the chains are
+  stitched again, ordered by clock gate, leaf buffer and placement, so a chain
+  link rarely crosses between leaves, and the lengths, domains and ends stay as
+  above.
 - The four reset synchronizer flops stay off the chains, so no chain ends on a
   synchronizer's first stage. The SRAMs are not on the chains.
 - ``scan_en`` has its own buffer tree. It drives the scan enable of every scan
   flop and the test enable of every clock gate, so no gate closes during shift
-  (DR-6).
+  (DR-6). The SRAMs are therefore clocked in shift (section SRAM clock gates).
 - Each ``scan_out`` bit is its chain's last flop ANDed with ``scan_en``, so the
   scan outputs are constant 0 in functional mode. In the RTL ``scan_out`` is
   tied to 0 and ``scan_in`` is unread until the chains are stitched.
@@ -659,13 +725,18 @@ error unit, the weighting unit and the pooling unit are gated as a whole near
 the root, and the scoring window closes 48 cycles after the last block's L. The
 clock trunk, the scheduler, the record queue, the buffers' address logic, the
 stream input registers, the reset synchronizers and the register bank's ungated
-flops keep running. The SRAMs see ``ce_in`` low whenever they are not accessed.
+flops keep running. The SRAMs see ``ce_in`` low whenever they are not accessed,
+and their gates then hold their clocks low, so an idle macro draws leakage
+alone.
 A window bank is enabled only in the search cycles of its own frame type and
 once for each fill beat written to it, and the block buffer 32P + 16 times per
 block (16 reads in each of the 2P passes and the block's 16 beats).
 
 The specification's limit is idle standard-cell power at most 15% of the
-sustained figure. Both figures come from the same corner and parasitics, with
+sustained figure. The idle-power report also judges the SRAMs: their power in
+the idle run is at most 1.0 mW for the seven together, and the whole block
+(standard cells and SRAMs) in the idle run takes at most 15% of the whole block
+in the sustained run. Both figures come from the same corner and parasitics, with
 activity from the testbench's idle run (``test=idle``) and sustained run
 (``test=workload``). If the first measurement misses, the stream input registers
 get their own gates.
@@ -912,3 +983,11 @@ model. Its runs are named by their plusargs.
 The same runs repeat on the synthesized and final netlists in sign-off. A short
 four-state simulation checks that no control output is unknown after reset, and
 a scan shift simulation covers every chain.
+
+The SRAM models drive the inverse of the last word read after an edge with
+``ce_in`` low, so a unit that took read data in the wrong cycle would take a
+wrong word. The SRAM clock gates remove those edges, so a separate SRAM read
+check runs the same ten runs on the RTL with an assertion at every place where
+read data is taken: the macro's previous edge must be an enabled read in the
+cycle before. It counts the takes of each macro and fails when a macro that the
+run uses shows none.

@@ -361,6 +361,7 @@ module dravite_vqe #(
 
   vqe_window_buffer u_window_buffer (
     .clk               (core_clk),
+    .test_enable       (scan_en),
     .source_read_clk   (window_source_clk),
     .encoded_read_clk  (window_encoded_clk),
     .read              (win_read),
@@ -395,6 +396,7 @@ module dravite_vqe #(
 
   vqe_block_buffer u_block_buffer (
     .clk         (core_clk),
+    .test_enable (scan_en),
     .read_clk    (block_read_clk),
     .rst         (core_rst),
     .read        (bb_read),
@@ -546,6 +548,7 @@ module dravite_vqe #(
 
   // WEIGHTING
   logic        weighting_clk;
+  logic        weighting_clock_open;
   logic        blk_rec_valid;
   logic [63:0] blk_rec;
   logic        blk_rec_frame_first;
@@ -553,15 +556,20 @@ module dravite_vqe #(
   logic        blk_rec_tile_first;
   logic        blk_rec_tile_done;
 
+  assign weighting_clock_open = weighting_clock_enable || core_rst;
+
   vqe_clock_gate u_cg_weighting (
     .clk         (core_clk),
-    .enable      (weighting_clock_enable || core_rst),
+    .enable      (weighting_clock_open),
     .test_enable (scan_en),
     .gated_clk   (weighting_clk)
   );
 
   vqe_weighting u_weighting (
     .clk                 (weighting_clk),
+    .core_clk            (core_clk),
+    .clock_open          (weighting_clock_open),
+    .test_enable         (scan_en),
     .rst                 (core_rst),
     .frame_latch         (frame_latch),
     .cfg_coh             (cfg_coh),
@@ -594,19 +602,25 @@ module dravite_vqe #(
 
   // POOLING
   logic        pooling_clk;
+  logic        pooling_clock_open;
   logic        tile_rec_valid;
   logic [63:0] tile_rec;
   logic        tile_rec_last;
 
+  assign pooling_clock_open = pooling_clock_enable || core_rst;
+
   vqe_clock_gate u_cg_pooling (
     .clk         (core_clk),
-    .enable      (pooling_clock_enable || core_rst),
+    .enable      (pooling_clock_open),
     .test_enable (scan_en),
     .gated_clk   (pooling_clk)
   );
 
   vqe_pooling u_pooling (
     .clk                 (pooling_clk),
+    .core_clk            (core_clk),
+    .clock_open          (pooling_clock_open),
+    .test_enable         (scan_en),
     .rst                 (core_rst),
     .blk_rec_valid       (blk_rec_valid),
     .blk_rec             (blk_rec),

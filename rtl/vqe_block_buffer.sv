@@ -1,6 +1,7 @@
 // Current-block buffer of four 16-row slots with its read register.
 module vqe_block_buffer (
   input  logic         clk,
+  input  logic         test_enable,    // scan_en
   input  logic         read_clk,       // gated, open the cycle after a read
   input  logic         rst,
   input  logic         read,
@@ -22,12 +23,13 @@ module vqe_block_buffer (
   logic [255:0] rdata;
 
   vqe_sram_64x256 u_sram (
-    .clk   (clk),
-    .ce    (read || write),
-    .we    (write),
-    .addr  (write ? {write_slot, write_row} : {read_slot, read_row}),
-    .wdata (write_data),
-    .rdata (rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (read || write),
+    .we          (write),
+    .addr        (write ? {write_slot, write_row} : {read_slot, read_row}),
+    .wdata       (write_data),
+    .rdata       (rdata)
   );
 
   // READ REGISTER

@@ -1,6 +1,9 @@
 // Tile and frame pooling of the weighted block errors.
 module vqe_pooling (
   input  logic        clk,
+  input  logic        core_clk,        // free-running, for the SRAM's own gate
+  input  logic        clock_open,      // the unit's clock runs at the coming edge
+  input  logic        test_enable,     // scan_en
   input  logic        rst,
   input  logic        blk_rec_valid,
   input  logic [63:0] blk_rec,
@@ -41,18 +44,21 @@ module vqe_pooling (
   logic [5:0]  tile_col;
   logic [5:0]  tile_row;
 
-  assign tile_ce = (blk_rec_valid && !blk_rec_tile_first) || tile_write;
+  // The macro is accessed only at edges where the unit's own clock runs, as it
+  // was when it shared that clock.
+  assign tile_ce = clock_open && ((blk_rec_valid && !blk_rec_tile_first) || tile_write);
   assign tile_we = tile_write;
   assign tile_addr = tile_write ? {1'b0, tile_col} : {1'b0, block_tile_col};
   assign tile_wdata = {39'd0, tile_count, tile_sum};
 
   vqe_sram_128x64 u_tile (
-    .clk   (clk),
-    .ce    (tile_ce),
-    .we    (tile_we),
-    .addr  (tile_addr),
-    .wdata (tile_wdata),
-    .rdata ({tile_unused, tile_read_count, tile_read_sum})
+    .clk         (core_clk),
+    .test_enable (test_enable),
+    .ce          (tile_ce),
+    .we          (tile_we),
+    .addr        (tile_addr),
+    .wdata       (tile_wdata),
+    .rdata       ({tile_unused, tile_read_count, tile_read_sum})
   );
 
   // READ STAGE

@@ -1,6 +1,9 @@
 // Masking and coherence weighting of the block error, and the block record.
 module vqe_weighting (
   input  logic         clk,
+  input  logic         core_clk,       // free-running, for the SRAM's own gate
+  input  logic         clock_open,     // the unit's clock runs at the coming edge
+  input  logic         test_enable,    // scan_en
   input  logic         rst,
   input  logic         frame_latch,
   input  logic [127:0] cfg_coh,
@@ -125,18 +128,21 @@ module vqe_weighting (
   logic [4:0]  encoded_x;
   logic [4:0]  encoded_y;
 
-  assign row_above_ce = (src_done && start_up) || tail_distances;
+  // The macro is accessed only at edges where the unit's own clock runs, as it
+  // was when it shared that clock.
+  assign row_above_ce = clock_open && ((src_done && start_up) || tail_distances);
   assign row_above_we = tail_distances;
   assign row_above_addr = tail_distances ? block_col : start_col;
   assign row_above_wdata = {54'd0, encoded_y, encoded_x};
 
   vqe_sram_256x64 u_row_above (
-    .clk   (clk),
-    .ce    (row_above_ce),
-    .we    (row_above_we),
-    .addr  (row_above_addr),
-    .wdata (row_above_wdata),
-    .rdata ({row_above_unused, row_above_vector})
+    .clk         (core_clk),
+    .test_enable (test_enable),
+    .ce          (row_above_ce),
+    .we          (row_above_we),
+    .addr        (row_above_addr),
+    .wdata       (row_above_wdata),
+    .rdata       ({row_above_unused, row_above_vector})
   );
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Window strip banks of the previous source and encoded frames with their read registers.
 module vqe_window_buffer (
   input  logic         clk,
+  input  logic         test_enable,        // scan_en
   input  logic         source_read_clk,    // gated, open the cycle after a source read
   input  logic         encoded_read_clk,   // gated, open the cycle after an encoded read
   input  logic         read,
@@ -47,39 +48,43 @@ module vqe_window_buffer (
 
   // BANKS
   vqe_sram_256x128 u_bank_s0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_address[0]),
-    .wdata (write_data),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_address[0]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[0])
   );
 
   vqe_sram_256x128 u_bank_s1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_address[1]),
-    .wdata (write_data),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_address[1]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[1])
   );
 
   vqe_sram_256x128 u_bank_e0 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_address[2]),
-    .wdata (write_data),
-    .rdata (bank_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[2]),
+    .we          (bank_we[2]),
+    .addr        (bank_address[2]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[2])
   );
 
   vqe_sram_256x128 u_bank_e1 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_address[3]),
-    .wdata (write_data),
-    .rdata (bank_rdata[3])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[3]),
+    .we          (bank_we[3]),
+    .addr        (bank_address[3]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[3])
   );
 
   // READ REGISTERS

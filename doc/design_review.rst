@@ -3,8 +3,10 @@ Dravite-VQE design review
 
 The architecture and the sign-off limits were reviewed before any design work.
 Rows DR-1 to DR-11 are the findings of that review, rows SR-1 to SR-3 the
-cases of the second review of the plan, and rows CR-1 to CR-4 the findings of the
-review of the first signed-off layout (route-11). Every fix is in Dravite-VQE plan and
+cases of the second review of the plan, rows CR-1 to CR-4 the findings of the
+review of the first signed-off layout (route-11), and rows GR-1 to GR-11 the
+findings of the review of the SRAM clock gates of release 1.1, read against the
+plan, the interface and the RTL before any layout was built. Every fix is in Dravite-VQE plan and
 Dravite-VQE interface as they stand. Every run named below has been run on the
 current design.
 
@@ -209,3 +211,97 @@ current design.
      - The locked limits are copied, and the die of 249.75 x 167.94 um
        (41,943 um2) is unchanged.
      - signoff-06 (goal ``die_area_um2``, 41,943 um2)
+   * - GR-1
+     - The flow took every macro's clock pin off before the tree and looked for
+       a register leaf below its former net. That net is now the SRAM gate's
+       output, with no register below it, so the clock tree step would stop,
+       and the plan's feed of each gate would exist in no script.
+     - high
+     - The flow takes each SRAM gate's CLK pin off before the tree, places the
+       gate at its macro's clock pin, and after the tree feeds it from a copy
+       of the buffer two levels above the nearest ungated register leaf.
+     - run record route-13 (clock tree log, clock report's SRAM lines)
+   * - GR-2
+     - The wrapper's ICGx2 drives the macro's 25 fF clock pin with about 120 to
+       130 ps of rise transition at SS, over the 60 ps clock limit, and about
+       75 ps of delay, so the SRAM pins would come about 50 ps late and bring
+       back the SRAM hold buffers of CR-1.
+     - high
+     - The flow sizes each SRAM gate to ICGx8DC SLVT, whose output meets the
+       limit with a delay close to a leaf buffer's. The wrapper keeps the
+       common gate cell, as every other gate does.
+     - transition report, clock report (SRAM arrivals), ``make hold-classes``
+       (SRAM class), run record route-13
+   * - GR-3
+     - The clock report judges each gate's distance to its sinks from their
+       instance boxes. An SRAM gate's only sink is a macro, so the gate would
+       be measured against the macro's corner, 20 to 84 um from its clock pin.
+     - medium
+     - A macro sink is measured at its clock pin.
+     - clock report on route-13
+   * - GR-4
+     - The pooling unit loads its tile-entry register for the first block of a
+       tile too, which reads nothing, and so takes a word that follows no read.
+       The plan said that read data is taken only after a read.
+     - medium
+     - The load is discarded (a tile's sum starts from zero), so no result
+       changes and the RTL stays. The plan states the exception, and the SRAM
+       read check leaves that load out by its first-block flag.
+     - ``make sram-read-check``, run record sram-gates-function
+   * - GR-5
+     - The plan's rule that each gate's enable is registered one cycle early
+       does not hold for the SRAM gates, whose enable is the macro's ``ce_in``.
+       Its check ends a gate delay and the gate's setup earlier than the
+       macro's own.
+     - low
+     - The plan states the exception and the slack it takes from. The enable
+       is timed as a clock-gating check.
+     - sign-off slack at SS aged (gating checks), run record route-13
+   * - GR-6
+     - A gate enable held open, or a test enable cut from ``scan_en``, changes
+       nothing at the ports, so neither would be caught by a port test.
+     - medium
+     - A gate held open clocks its macro at every edge, which the idle-power
+       report's SRAM bar fails (release 1.0's layout, whose SRAM clocks all
+       ran, fails it at 15.7 mW). The floorplan and scan check fails any gate
+       whose test enable is not ``scan_en``.
+     - ``make idle-power-report`` (run record idle_power), ``make
+       check-floorplan``
+   * - GR-7
+     - In the idle run the SRAMs' figure is almost all leakage (0.90 of the
+       1.0 mW, from a typical-only view), and the idle run never runs a block,
+       so it does not show the gates closing after traffic.
+     - low
+     - The plan gives the leakage floor as an estimate. The gates after
+       traffic are seen in the sustained run's SRAM figure. An idle window
+       after traffic is not measured.
+     - idle-power report's per-SRAM lines
+   * - GR-8
+     - The grid is analysed with every SRAM at 3 mW and active every cycle. A
+       macro clocked at every edge draws about 3.09 mW in its view, so the
+       block buffer, accessed in nearly every cycle, is near that figure.
+     - low
+     - The specification's 3 mW stands. With the gates the seven macros draw
+       well under the 21 mW assumed in the sustained run, so the grid has
+       margin as a whole.
+     - idle-power report's sustained SRAM lines, sign-off ``ir``
+   * - GR-9
+     - The plan said every gate hangs from the trunk, while an SRAM gate is fed
+       inside the ungated tree, and for the row-above and tile buffers the
+       nearest leaf is not one of their units' leaves.
+     - low
+     - The plan says how the SRAM gates are fed and states the arrival target.
+     - clock report on route-13
+   * - GR-10
+     - The gate table called the stream input-register gates optional, and the
+       RTL builds them.
+     - low
+     - The table lists them as built.
+     - none needed
+   * - GR-11
+     - The plan said ``ce_in`` is low from the second reset edge. At power-up a
+       macro can be accessed at the first reset edge with unknown controls.
+     - low
+     - The plan says so. Every word read after START is written after START, so
+       such a write never reaches a result.
+     - ``test=core_reset`` with the SRAM read check

@@ -268,25 +268,33 @@ macro's clock pin.
   test enable keeps the floorplan and scan check and the capture cycle simple.
   In capture ``scan_en`` is low and the gate follows ``ce_in``.
 - The gate's enable is not forced open in reset. The macros have no reset and
-  need no edges then. The access controls come from reset registers, so from
-  the second reset edge ``ce_in`` is low and the macro stops. After a core reset
+  need no edges then. The access controls come from reset registers, so a
+  macro may be accessed at the first reset edge (with unknown controls at
+  power-up) but never from the second until START. After a core reset
   and START, every word that is read was first written after START (sections
   Window banks, Block buffer and Row-above and tile buffers), so what the macro
   held before the reset, or wrote during shift, never reaches a result.
-- A macro's read data is taken only in the cycle after an enabled read, as
+- A macro's read data is used only in the cycle after an enabled read, as
   before. The window and block read registers are clocked only in that cycle,
   and the weighting and pooling units take the row-above entry and the tile
-  entry in that cycle. With the gate closed the macro's output holds the last
-  word instead of becoming undefined, so nothing relies on it being undefined,
-  and a testbench assertion checks every take (section Verification).
+  entry in that cycle. Note that the pooling unit also loads its tile-entry
+  register for the first block of a tile, which reads nothing, and then
+  discards it (the tile's sum starts from zero). With the gate closed the
+  macro's output holds the last word instead of becoming undefined, so nothing
+  relies on it being undefined, and a testbench assertion checks every use
+  (section Verification).
 - The integrated gate latches its enable while the clock is low, so the first
   edge after a long idle is a whole pulse, and a read right after a write gets
   two whole edges. The word that a write puts on the output (the old word) is
-  never taken.
+  used only in the discarded load above.
 
-The gate sits beside the macro's clock pin and hangs from the ``core_clk`` tree
-above the register leaves (section Clocking). Its enable path is timed as a
-clock-gating check at the slow corner with ageing.
+The gate sits beside the macro's clock pin and hangs from the ungated
+``core_clk`` tree above the register leaves (section Clocking). Unlike the unit
+gates, its enable is not registered one cycle early: it is the macro's
+``ce_in`` itself, a few gates after the scheduler's registers. Its path is timed
+as a clock-gating check at the slow corner with ageing, and it ends a gate
+delay and the gate's setup earlier than the macro's own ``ce_in`` check, which
+had about 390 ps of slack in release 1.0.
 
 
 Search schedule
@@ -567,8 +575,9 @@ which leaves 657 ps aged, or 603 ps before the derate (DR-9).
   loaded net that fans out to 272 difference inputs.
 - A lane has at least three stages (differences, tree, accumulate), and the
   minimum over the lanes has two.
-- Each clock gate's enable is registered one cycle early by a flop placed
-  beside the gate.
+- Each unit clock gate's enable is registered one cycle early by a flop placed
+  beside the gate. The SRAM gates take the macro's ``ce_in`` (section SRAM
+  clock gates).
 - Maximum transition at SS with ageing is 120 ps on data nets and 60 ps on clock
   nets.
 
@@ -586,7 +595,8 @@ Clocking
 
 The ``core_clk`` pin sits at the middle of the south edge. Its trunk runs north
 on M7 and east and west on M6 to the clock gates. Gating has one level: every
-gate hangs from the trunk and is placed beside the unit or macro it clocks, no
+unit gate hangs from the trunk and is placed beside the unit it clocks, every
+SRAM gate is fed from the ungated tree and placed at its macro's clock pin, no
 gate sits below another, and synthesis infers no further gates, so register
 enables stay in logic (DR-7). At least 90% of the routed length from the root to
 every clock gate, the SRAM gates included, is on M6 and M7. The leaf trees below
@@ -606,14 +616,14 @@ the gates stay shallow.
      - the aligner and its registers
      - a search runs
    * - structural error, weighting, pooling
-     - each unit, with its SRAM
+     - each unit (its SRAM has a gate of its own)
      - the scoring window is open
    * - register bank (on ``ctrl_clk``)
      - the configuration registers
      - a register write is in progress
-   * - optional, one each for ``win_`` and ``cur_``
+   * - one each for ``win_`` and ``cur_``
      - the stream input register
-     - a beat can be taken
+     - a beat can be taken (the stream's ready)
    * - window source read, window encoded read
      - the read registers of that frame type's banks
      - the cycle after a read of that frame type
@@ -629,8 +639,7 @@ wrapper. Its enable is forced open while its domain's synchronized reset is
 asserted, so every gated register sees its reset edges (DR-4), and its test
 enable is ``scan_en``. The SRAM gates are the exception to the reset rule,
 because the macros have no reset. The scheduler, the record queue, the buffers'
-address logic and the reset synchronizers are not gated. The two input-register gates
-are kept for the idle figure and are built only if it needs them.
+address logic and the reset synchronizers are not gated.
 
 .. list-table:: Clock tree budget at SS with ageing
    :header-rows: 1
@@ -652,11 +661,11 @@ are kept for the idle figure and are built only if it needs them.
      - 80
 
 Clock buffers and clock gates may be SLVT to meet these budgets (DR-8). Each
-SRAM gate is fed from the ``core_clk`` tree two buffer levels above the register
-leaf nearest its macro, never through another gate, and its output drives the
-macro's clock pin alone. The gate then takes the place of a leaf buffer, so the
-clock pin is reached about one stage ahead of the registers that the macro
-talks to (218 to 245 ps at SS with ageing in release 1.0). An earlier pin would
+SRAM gate is fed from the ungated ``core_clk`` tree two buffer levels above the
+ungated register leaf nearest its macro, never through another gate, and its
+output drives the macro's clock pin alone. The gate then takes the place of a
+leaf buffer, so the clock pin is reached about one stage ahead of the
+registers (218 to 245 ps at SS with ageing in release 1.0, which is the target). An earlier pin would
 need more hold buffers on the macro's inputs, and a later one would take setup
 from its read data.
 
@@ -738,8 +747,9 @@ the idle run is at most 1.0 mW for the seven together, and the whole block
 (standard cells and SRAMs) in the idle run takes at most 15% of the whole block
 in the sustained run. Both figures come from the same corner and parasitics, with
 activity from the testbench's idle run (``test=idle``) and sustained run
-(``test=workload``). If the first measurement misses, the stream input registers
-get their own gates.
+(``test=workload``). The SRAMs' figure rests on their typical-only timing views,
+which give each macro 0.129 mW of leakage at every corner, so the seven idle
+macros take about 0.90 mW of the 1.0 mW. That figure is an estimate.
 
 The power grid has M1 and M2 rails, M5 straps over the macro rows and M8 and M9
 straps for the supply. Static drop is at most 2% of the supply on each rail,
@@ -753,7 +763,9 @@ Cells and layers
 Standard cells are LVT, with SLVT on at most 25% of the cells. SLVT goes to
 timing repair on the critical paths (gate enables, lane trees, the minimum)
 and to the clock tree. The clock gate wrapper instantiates the LVT cell, and
-the flow may swap it to SLVT. RVT is not used. Signals are routed on M1 to M7,
+the flow may swap it to SLVT. The flow sizes each SRAM gate up to ICGx8DC SLVT,
+because ICGx2 drives a macro's 25 fF clock pin with about 120 ps of transition
+at SS, twice the clock limit. RVT is not used. Signals are routed on M1 to M7,
 and M8 and M9 carry only power.
 
 

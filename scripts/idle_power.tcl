@@ -36,7 +36,12 @@ foreach inst [get_cells *] {
     lappend macros $inst
   }
 }
-puts "INFO macros: [llength $macros] SRAMs left out of the standard-cell figures"
+set sram_count $::env(POWER_SRAM_COUNT)
+if {[llength $macros] != $sram_count} {
+  verdict 0 srams "[llength $macros] instances of $macro_masters, $sram_count expected"
+  finish
+}
+puts "INFO macros: [llength $macros] SRAMs, judged apart from the standard cells"
 
 # NETS BY NAME
 # Escapes differ between the simulator's names and the timer's, so both sides are
@@ -108,19 +113,54 @@ foreach run {idle workload} {
   report_power -instances $macros -format json > $macro_json
   set macro_rows [json::json2dict [read [set file [open $macro_json]]]]
   close $file
+
+  # SRAMS
+  # Each SRAM must have its own row with every figure, and leakage above zero. A
+  # view that lost its power tables would otherwise read as an SRAM drawing nothing.
+  set srams {}
+  foreach row $macro_rows {
+    set name [string map {\\ ""} [dict get $row name]]
+    foreach kind {internal switching leakage total} {
+      if {![dict exists $row $kind] || ![string is double -strict [dict get $row $kind]]} {
+        verdict 0 sram_power "$run run: no $kind power for $name"
+        finish
+      }
+    }
+    dict set srams $name $row
+  }
+  set macro_sum [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+  foreach inst $macros {
+    set name [string map {\\ ""} [get_full_name $inst]]
+    if {![dict exists $srams $name]} {
+      verdict 0 sram_power "$run run: $name missing from the power report"
+      finish
+    }
+    set row [dict get $srams $name]
+    if {[dict get $row leakage] <= 0} {
+      verdict 0 sram_power "$run run: no leakage for $name ([get_property $inst ref_name]), its view has no power data"
+      finish
+    }
+    foreach kind {internal switching leakage total} {
+      dict set macro_sum $kind [expr {[dict get $macro_sum $kind] + [dict get $row $kind]}]
+    }
+    puts [format "INFO %-8s SRAM %s (%s): internal %.3f mW, leakage %.3f mW, total %.3f mW" \
+      $run $name [get_property $inst ref_name] [expr {1e3 * [dict get $row internal]}] \
+      [expr {1e3 * [dict get $row leakage]}] [expr {1e3 * [dict get $row total]}]]
+  }
+
+  # STANDARD CELLS
   set cells {}
   foreach kind {internal switching leakage total} {
-    set macro_sum 0.0
-    foreach row $macro_rows {
-      set macro_sum [expr {$macro_sum + [dict get $row $kind]}]
-    }
-    dict set cells $kind [expr {[dict get $design $kind] - $macro_sum}]
-    dict set cells macro_$kind $macro_sum
+    dict set cells $kind [expr {[dict get $design $kind] - [dict get $macro_sum $kind]}]
+    dict set cells macro_$kind [dict get $macro_sum $kind]
   }
+  dict set cells block [dict get $design total]
   dict set results $run $cells
-  puts [format "INFO %-8s standard cells: internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW (SRAMs %.3f mW left out)" \
+  puts [format "INFO %-8s standard cells: internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW" \
     $run [expr {1e3 * [dict get $cells internal]}] [expr {1e3 * [dict get $cells switching]}] \
-    [expr {1e3 * [dict get $cells leakage]}] [expr {1e3 * [dict get $cells total]}] [expr {1e3 * [dict get $cells macro_total]}]]
+    [expr {1e3 * [dict get $cells leakage]}] [expr {1e3 * [dict get $cells total]}]]
+  puts [format "INFO %-8s SRAMs %.3f mW, whole block %.3f mW" \
+    $run [expr {1e3 * [dict get $cells macro_total]}] [expr {1e3 * [dict get $cells block]}]]
 }
 
 # RATIO
@@ -134,6 +174,21 @@ if {$workload <= 0} {
 set ratio [expr {100.0 * $idle / $workload}]
 verdict [expr {$ratio <= $limit}] idle_ratio [format "idle %.3f mW is %.1f%% of sustained %.3f mW (limit %s%%, %s corner)" \
   [expr {1e3 * $idle}] $ratio [expr {1e3 * $workload}] $limit $corner]
+
+# SRAMS IN IDLE
+set sram_limit $::env(POWER_SRAM_LIMIT_MW)
+set sram_idle [expr {1e3 * [dict get $results idle macro_total]}]
+verdict [expr {$sram_idle <= $sram_limit}] sram_idle [format "idle %.3f mW over %d SRAMs (limit %s mW, %s corner), sustained %.3f mW" \
+  $sram_idle $sram_count $sram_limit $corner [expr {1e3 * [dict get $results workload macro_total]}]]
+
+# WHOLE BLOCK
+set block_limit $::env(POWER_BLOCK_LIMIT_PCT)
+set block_idle [dict get $results idle block]
+set block_workload [dict get $results workload block]
+set block_ratio [expr {100.0 * $block_idle / $block_workload}]
+verdict [expr {$block_ratio <= $block_limit}] block_ratio [format \
+  "idle %.3f mW is %.1f%% of sustained %.3f mW, standard cells and SRAMs (limit %s%%, %s corner)" \
+  [expr {1e3 * $block_idle}] $block_ratio [expr {1e3 * $block_workload}] $block_limit $corner]
 if {![string match extracted* $parasitics]} {
   puts "INFO every figure above rests on estimated parasitics"
 }

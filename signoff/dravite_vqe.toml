@@ -68,7 +68,7 @@ reason = "asynchronous reset pin, sampled as data by a two-flop synchronizer on 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, the sixteen chains are stitched by location after the first global placement and stitched again after the clock tree, ordered by clock gate, leaf buffer and placement"
 
 # STRUCTURE
 [[allow]]

@@ -54,9 +54,14 @@ transition-report:
 # simulator writing the activity (SAIF) of the design. Reset-less registers start
 # from a seeded random state rather than unknown, as on silicon. Power is taken at
 # the typical corner, where sign-off takes it; POWER_CORNER=SS gives the slow one.
+# Three figures are judged: standard cells idle against sustained, the SRAMs in idle,
+# and the whole block idle against sustained.
 POWER_DIR := $(HANDOFF_DIR)/idle_power
 POWER_CORNER ?= TT
 POWER_LIMIT_PCT ?= 15
+POWER_SRAM_LIMIT_MW ?= 1.0
+POWER_BLOCK_LIMIT_PCT ?= 15
+POWER_SRAM_COUNT ?= 7
 POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 POWER_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify -initreg random:1
 POWER_MODELS := $(wildcard tb/models/*.sv)
@@ -121,6 +126,8 @@ idle-power-report: $(if $(POWER_GIVEN),,idle-power-activity)
 	  LIB_CORNER=$(POWER_CORNER) SIGNOFF_ROLE=$(if $(filter SS,$(POWER_CORNER)),slow,typical) \
 	  REPORT_DIR=$(POWER_ANALYSIS_DIR) IDLE_ACTIVITY=$(POWER_ANALYSIS_DIR)/idle.tsv \
 	  WORKLOAD_ACTIVITY=$(POWER_ANALYSIS_DIR)/workload.tsv POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	  POWER_SRAM_LIMIT_MW=$(POWER_SRAM_LIMIT_MW) POWER_BLOCK_LIMIT_PCT=$(POWER_BLOCK_LIMIT_PCT) \
+	  POWER_SRAM_COUNT=$(POWER_SRAM_COUNT) \
 	  $(HANDOFF_OPENROAD) scripts/idle_power.tcl > $(POWER_ANALYSIS_DIR)/openroad.log 2>&1; status=$$?; \
 	  $(call handoff_report,$(POWER_ANALYSIS_DIR),idle_power)
 

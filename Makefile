@@ -237,13 +237,14 @@ eco-demo: $(ROUTE_DB)
 	grep -q 'repaired, and clean in all four views' $(ECO_DEMO_REPORTS)/eco.txt
 
 # ROUTED PICTURE
+# Written into the build folder only; make doc-pictures copies the small one into doc/.
 .PHONY: routed-picture
 routed-picture: $(FINAL_GDS)
-	mkdir -p $(ROUTE_VIEWS) doc/images
+	mkdir -p $(ROUTE_VIEWS)
 	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DEF) ROUTE_VIEWS=$(ROUTE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit flow/route_images.tcl > $(ROUTE_VIEWS)/images.log 2>&1 || { tail $(ROUTE_VIEWS)/images.log; exit 1; }
 	magick $(ROUTE_VIEWS)/routed_full.png -resize 1200x $(ROUTE_VIEWS)/routed_layout.png
-	magick $(ROUTE_VIEWS)/routed_full.png -resize 800x -colors 64 doc/images/routed_layout.png
+	magick $(ROUTE_VIEWS)/routed_full.png -resize 800x -colors 64 $(ROUTE_VIEWS)/routed_layout_doc.png
 
 # CLOCK REPORT
 # Skew and insertion delay over every clock sink, SRAM clock pins included, at the
@@ -293,11 +294,26 @@ hold-classes:
 	  { tail -n 3 $(HOLD_CLASSES_DIR)/openroad.log; exit 1; }
 	grep '^hold_classes: ' $(HOLD_CLASSES_DIR)/openroad.log | tee $(HOLD_CLASSES_DIR)/report.txt
 
-# The small picture of the placed layout for the documents.
+# The small picture of the placed layout, built with the placement into the build
+# folder only.
 .PHONY: picture
 picture: $(PLACE_DB)
-	mkdir -p doc/images
-	cp $(VIEWS)/placed_layout.png doc/images/placed_layout.png
+	test -f $(VIEWS)/placed_layout.png
+	@echo "placed picture: $(VIEWS)/placed_layout.png"
+
+# DOCUMENT PICTURES
+# The built pictures go into doc/images without their date and time chunks, so the
+# same layout always gives the same bytes. Nothing is rebuilt here.
+DOC_IMAGES := doc/images
+DOC_PLACED_PICTURE := $(VIEWS)/placed_layout.png
+DOC_ROUTED_PICTURE := $(ROUTE_VIEWS)/routed_layout_doc.png
+.PHONY: doc-pictures
+doc-pictures:
+	@for picture in $(DOC_PLACED_PICTURE) $(DOC_ROUTED_PICTURE); do \
+	  test -f $$picture || { echo "no $$picture: make picture and make routed-picture build it"; exit 1; }; done
+	mkdir -p $(DOC_IMAGES)
+	magick $(DOC_PLACED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/placed_layout.png
+	magick $(DOC_ROUTED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/routed_layout.png
 
 # CHECKS
 .PHONY: check-floorplan equiv signoff-function signoff-early

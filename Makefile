@@ -345,7 +345,7 @@ SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
 SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
-  hold-classes mutant-proofs
+  hold-classes mutant-proofs sram-read-check
 
 .PHONY: signoff signoff-full
 signoff-full:
@@ -414,6 +414,9 @@ include tools/power.mk
 
 # PROOFS OF THE MUTANTS THAT NO PORT SHOWS
 include tests/mutants/proofs.mk
+
+# SRAM READ CHECK AND THE TESTBENCH AT OTHER LANE COUNTS
+include tests/sram/sram.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

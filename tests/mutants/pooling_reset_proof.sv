@@ -2,6 +2,7 @@
 module pooling_reset_proof (
   input  logic        clk,
   input  logic        rst,
+  input  logic        clock_open,         // free, as the unit's gate enable
   input  logic        blk_rec_valid,
   input  logic [63:0] blk_rec,
   input  logic        blk_rec_frame_first,
@@ -24,6 +25,9 @@ module pooling_reset_proof (
 
   vqe_pooling u_gold (
     .clk                 (clk),
+    .core_clk            (clk),
+    .clock_open          (clock_open),
+    .test_enable         (1'b0),
     .rst                 (rst),
     .blk_rec_valid       (blk_rec_valid),
     .blk_rec             (blk_rec),
@@ -40,6 +44,9 @@ module pooling_reset_proof (
 
   vqe_pooling_mutant u_mutant (
     .clk                 (clk),
+    .core_clk            (clk),
+    .clock_open          (clock_open),
+    .test_enable         (1'b0),
     .rst                 (rst),
     .blk_rec_valid       (blk_rec_valid),
     .blk_rec             (blk_rec),

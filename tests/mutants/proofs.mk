@@ -28,7 +28,8 @@ mutant_lane-control_harness := lane_reset_proof
 mutant_lane-control_options := -G INDEX=7
 mutant_29_module := vqe_pooling
 mutant_29_harness := pooling_reset_proof
-mutant_29_files := tests/mutants/fakeram7_128x64_cut.sv rtl/vqe_sram_128x64.sv
+mutant_29_files := tests/mutants/fakeram7_128x64_cut.sv rtl/vqe_sram_128x64.sv rtl/vqe_clock_gate.sv \
+  tb/models/ICGx2_ASAP7_75t_L.sv
 mutant_pooling-control_module := vqe_pooling
 mutant_pooling-control_harness := pooling_reset_proof
 mutant_pooling-control_files := $(mutant_29_files)

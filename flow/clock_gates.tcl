@@ -32,6 +32,48 @@ proc single_load_driver {net} {
   return $driver
 }
 
+# An SRAM's own gate has the macro's clock pin as its one load, and the median of
+# that would lie inside the macro. The gate goes on the row beside the pin instead,
+# at the end nearest the macro, so its output wire stays a few microns long.
+# The pin takes 25 fF, on which the library's ICGx2 has 138 ps of transition at SS
+# against the 60 ps clock limit. ICGx8DC in SLVT has 38 ps and is a little faster
+# than the BUFx12 leaf that it stands in for, so every SRAM gate is swapped to it.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+
+proc sram_gate_location {gate pin} {
+  set macro [[$pin getInst] getBBox]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set east [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2}]
+  set location ""
+  set best_gap 0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {$pin_y < [$row_box yMin] || $pin_y >= [$row_box yMax]} {
+      continue
+    }
+    if {$east && [$row_box xMin] >= [$macro xMax]} {
+      set gap [expr {[$row_box xMin] - [$macro xMax]}]
+      set x [$row_box xMin]
+    } elseif {!$east && [$row_box xMax] <= [$macro xMin]} {
+      set gap [expr {[$macro xMin] - [$row_box xMax]}]
+      set x [expr {[$row_box xMax] - $width}]
+    } else {
+      continue
+    }
+    if {$location eq "" || $gap < $best_gap} {
+      set location [list $x [$row_box yMin]]
+      set best_gap $gap
+    }
+  }
+  if {$location eq ""} {
+    utl::error FLW 962 "no row beside the clock pin of [[$pin getInst] getName] for [$gate getName]"
+  }
+  return $location
+}
+
 set moved 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -39,17 +81,24 @@ foreach gate [$block getInsts] {
   }
   set xs {}
   set ys {}
+  set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     set sink [$iterm getInst]
     if {$sink eq $gate} {
       continue
     }
+    lappend loads $iterm
     set box [$sink getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set x [median $xs]
-  set y [median $ys]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isBlock]} {
+    $gate swapMaster $sram_gate_master
+    lassign [sram_gate_location $gate [lindex $loads 0]] x y
+  } else {
+    set x [median $xs]
+    set y [median $ys]
+  }
   lassign [$gate getLocation] old_x old_y
   $gate setLocation $x $y
   set followers {}
@@ -81,4 +130,4 @@ foreach gate [$block getInsts] {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance [llength $followers]]
   incr moved
 }
-utl::info FLW 961 "$moved clock gates placed at the median of their registers"
+utl::info FLW 961 "$moved clock gates placed at the median of their registers or at their SRAM's clock pin"

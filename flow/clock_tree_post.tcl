@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# Each SRAM gets its own copy of the leaf buffer nearest its clock pin, placed at
-# the pin and fed from that buffer's input, so it is clocked at the depth of the
-# registers that it talks to. The search stays among the nets of its own clock
-# below its former net and never passes a clock gate.
+# SRAM GATES
+# Each SRAM gate is fed from a copy of a tree buffer above the register leaf nearest
+# the gate, so the SRAM is clocked at about the depth of the registers that it talks
+# to. The search stays on the ungated nets of the gate's former clock, below its
+# root, and never passes another clock gate, so every gate hangs from the trunk.
 set dbu [$block getDbUnitsPerMicron]
 
 proc leaf_buffers_below {root} {
@@ -38,10 +38,10 @@ proc leaf_buffers_below {root} {
   return $leaves
 }
 
-dict for {name net_name} $::sram_clock_nets {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
+dict for {gate_name names} $::sram_gates {
+  lassign $names name net_name
+  set gate [$block findInst $gate_name]
+  set box [$gate getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -55,15 +55,15 @@ dict for {name net_name} $::sram_clock_nets {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 971 "no register leaf below $net_name for $name"
+    utl::error FLW 971 "no register leaf below $net_name for $gate_name"
   }
 
   # A window bank's nearest free leaf can be 70 um away, and that wire on the
   # leaf's shared input net broke the 60 ps clock transition limit. A copy of a
-  # buffer above the leaf, beside that buffer, feeds the copy at the pin over a net
-  # of its own. The copy is taken two levels above the leaf where no clock gate
-  # lies between, so the SRAM is clocked one stage ahead of its registers: its
-  # inputs need 50 ps of hold, and have over 390 ps of setup slack at SS.
+  # buffer above the leaf, beside that buffer, feeds the gate over a net of its
+  # own. The copy is taken two levels above the leaf, and the gate stands in for
+  # the leaf itself, so the SRAM is clocked about one stage ahead of its registers:
+  # its inputs need 50 ps of hold, and have over 390 ps of setup slack at SS.
   set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
   set source_net [[$best findITerm A] getNet]
   set parent ""
@@ -90,23 +90,10 @@ dict for {name net_name} $::sram_clock_nets {
     $feed setLocation $parent_x $parent_y
     $feed setPlacementStatus PLACED
   }
-
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$suffix]
-  set net [odb::dbNet_create $block clknet_sram_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set macro [$inst getBBox]
-  if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
-    $buffer setLocation [$macro xMax] $y
-  } else {
-    $buffer setLocation [expr {[$macro xMin] - [[$buffer getMaster] getWidth]}] $y
-  }
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s clocked by %s, a copy of leaf buffer %s %.1f um away, fed beside %s" $name \
-    [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}] \
-    [expr {$parent eq "" ? "the leaf's driver" : [$parent getName]}]]
+  [$gate findITerm CLK] connect $source_net
+  puts [format "SRAM %s clocked by gate %s, fed by %s, in place of leaf buffer %s %.1f um away" $name $gate_name \
+    [expr {$parent eq "" ? "the leaf's input net" : "a copy of [$parent getName]"}] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # CLOCK BALANCE

@@ -22,18 +22,29 @@ foreach gate [$block getInsts] {
   }
 }
 
-# SRAM CLOCK PINS
+# SRAM GATES
 # The tree builder puts the macros on a tree of their own, which clocks them well
-# before their registers and costs hold buffers on every input. Their clock pins are
-# taken off before the tree is built and joined to the register tree afterwards.
-set ::sram_clock_nets {}
+# before their registers and costs hold buffers on every input. Each SRAM has its
+# own clock gate at its clock pin, and that gate's CLK pin is taken off before the
+# tree is built and joined to the register tree afterwards.
+set ::sram_gates {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
+  set gate ""
+  set gated_net [[$inst findITerm clk] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$gated_net getITerms]] != 2} {
+    utl::error FLW 972 "SRAM [$inst getName] is not clocked by a clock gate of its own"
+  }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
-  dict set ::sram_clock_nets [$inst getName] [$net getName]
+  dict set ::sram_gates [$gate getName] [list [$inst getName] [$net getName]]
   $pin disconnect
-  puts "SRAM [$inst getName] taken off [$net getName] for the tree"
+  puts "SRAM [$inst getName]: gate [$gate getName] taken off [$net getName] for the tree"
 }

@@ -3,17 +3,14 @@ set block [ord::get_db_block]
 # TRUNK NETS
 # The trunk is every net on the way from a clock port to a clock gate's CLK pin,
 # through the buffers of the tree. It is routed on M6 and M7 alone, by the router's
-# per-net layer rule in the hook that the tool settings name. The way to each SRAM's
-# clock pin, up to the port or its clock gate, keeps to the same layers, since its
-# last wire can run 70 um to a window bank and broke the 60 ps clock transition
-# limit on the lower layers.
+# per-net layer rule in the hook that the tool settings name. Each SRAM's gate sits
+# at its clock pin, so the feed to that gate, which can run 70 um to a window bank
+# and broke the 60 ps clock transition limit on the lower layers, is trunk too.
 set ::clock_trunk_nets {}
 set clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend clock_pins [$inst findITerm CLK]
-  } elseif {[$inst isBlock]} {
-    lappend clock_pins [$inst findITerm clk]
   }
 }
 foreach pin $clock_pins {
@@ -33,7 +30,7 @@ foreach pin $clock_pins {
       }
     }
     if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-      break
+      utl::error FLW 984 "[$gate getName] sits below clock gate [$driver getName]"
     }
     if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
       utl::error FLW 981 "[$gate getName] is clocked through [$net getName], which no port or tree buffer drives"
@@ -41,7 +38,7 @@ foreach pin $clock_pins {
     set net [[$driver findITerm A] getNet]
   }
 }
-utl::info FLW 982 "clock trunk: [llength $::clock_trunk_nets] nets from the clock ports to the gates and SRAMs"
+utl::info FLW 982 "clock trunk: [llength $::clock_trunk_nets] nets from the clock ports to the gates"
 
 if {[info exists ::env(CLOCK_TRUNK_HOOK)] && $::env(CLOCK_TRUNK_HOOK) ne ""} {
   source $::env(CLOCK_TRUNK_HOOK)

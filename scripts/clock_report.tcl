@@ -115,7 +115,9 @@ verdict [expr {$skew <= $skew_limit}] [format "skew: %.1f ps over %d sinks, %.1f
 
 # GATES BESIDE THEIR UNITS
 # Each gate must lie within the middle 80% of its registers in both directions, or
-# within a few rows of that box, which legalization may cost it.
+# within a few rows of that box, which legalization may cost it. A gate counts at its
+# center and an SRAM at its clock pin, so an SRAM's own gate must stand within 5 um
+# of that pin.
 proc percentile {values share} {
   set sorted [lsort -real $values]
   lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
@@ -125,7 +127,9 @@ foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  lassign [$gate getLocation] gate_x gate_y
+  set gate_box [$gate getBBox]
+  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
   set xs {}
   set ys {}
   set distances {}
@@ -142,7 +146,13 @@ foreach gate [$block getInsts] {
         lappend front [[$sink findITerm Y] getNet]
         continue
       }
-      lassign [$sink getLocation] x y
+      if {[[$sink getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [$sink getLocation] x y
+      }
       lappend xs $x
       lappend ys $y
       lappend distances [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
@@ -160,6 +170,32 @@ foreach gate [$block getInsts] {
     [$gate getName] [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] [llength $distances] \
     [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] \
     [expr {$top / double($dbu)}] [percentile $distances 0.5]]
+}
+
+# GATE ENABLES
+# Each gate's enable is timed by the gate's own setup and hold checks, at the slow
+# corner with ageing. A gate whose enable has no check fails.
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set pin ""
+  foreach gate_pin [get_pins -of_objects $gate] {
+    if {[get_property $gate_pin lib_pin_name] eq "ENA"} {
+      set pin $gate_pin
+    }
+  }
+  if {$pin eq ""} {
+    unreadable "no enable pin on [get_full_name $gate]"
+  }
+  set slacks {}
+  foreach {delay check} {max setup min hold} {
+    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+      lappend slacks "no $check check"
+      continue
+    }
+    lappend slacks [format "%s %.1f ps" $check [get_property [lindex $paths 0] slack]]
+  }
+  set passed [expr {[llength [lsearch -all -regexp $slacks {^(setup|hold) [0-9.]+ ps$}]] == 2}]
+  verdict $passed "enable [get_full_name $gate]: [join $slacks {, }]"
 }
 
 # TRUNK LAYERS

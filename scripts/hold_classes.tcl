@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # HOLD BUFFERS BY CLASS
 # A hold buffer is classed by the loads that it reaches through further hold
 # buffers: a scan flop's shift input (driven directly, or through more hold buffers),
-# an SRAM input, a port or a port's buffer, or else a register input.
+# an SRAM input, a clock gate's enable, a port or a port's buffer, or else a register
+# input.
 proc is_hold {inst} {
   string match hold* [$inst getName]
 }
@@ -28,6 +29,9 @@ proc sink_class {iterm} {
   }
   if {[string match SDF* [$master getName]] && $pin eq "SI"} {
     return scan
+  }
+  if {[string match ICG* [$master getName]] && $pin eq "ENA"} {
+    return gate
   }
   return register
 }
@@ -69,6 +73,8 @@ proc classify {hold} {
     return [expr {$direct ? "scan_in_pin" : "scan_chain"}]
   } elseif {[dict exists $classes sram]} {
     return sram_input
+  } elseif {[dict exists $classes gate]} {
+    return gate_enable
   } elseif {[dict exists $classes port]} {
     return port
   }
@@ -90,8 +96,8 @@ proc classify {hold} {
   }
 }
 
-set counts [dict create scan_in_pin 0 scan_chain 0 sram_input 0 port 0 register 0]
-set areas [dict create scan_in_pin 0.0 scan_chain 0.0 sram_input 0.0 port 0.0 register 0.0]
+set counts [dict create scan_in_pin 0 scan_chain 0 sram_input 0 gate_enable 0 port 0 register 0]
+set areas [dict create scan_in_pin 0.0 scan_chain 0.0 sram_input 0.0 gate_enable 0.0 port 0.0 register 0.0]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set total 0
@@ -113,7 +119,7 @@ foreach inst [$block getInsts] {
 }
 
 set labels [dict create scan_in_pin "driving a shift input (SI)" scan_chain "in a chain in front of a shift input" \
-  sram_input "SRAM data and address inputs" port "ports" register "register to register"]
+  sram_input "SRAM data and address inputs" gate_enable "clock gate enables" port "ports" register "register to register"]
 puts [format "hold_classes: %s" [file tail $::env(HOLD_DEF)]]
 dict for {class count} $counts {
   puts [format "hold_classes: %-38s %6d %8.1f um2" [dict get $labels $class] $count [dict get $areas $class]]

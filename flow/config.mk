@@ -74,6 +74,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 15 ps above the estimate, since the lane adders gained only
+# 5 ps from the estimate at global route to the extracted wires.
+export SETUP_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -123,9 +123,10 @@ $(PLACE_DB): $(STAMPS)/place.sha
 place: $(PLACE_DB)
 
 # CLOCK TREE
-# The SRAMs' clock pins come off before the tree and join its register leaves after
-# it, the scan chains are stitched again by gate and leaf, the SDC is read again with
-# propagated clocks, and timing is repaired at the slow and fast corners.
+# Each SRAM gate's clock pin comes off before the tree and joins a copy of a buffer
+# two levels above its nearest ungated register leaf after it, the scan chains are
+# stitched again by gate and leaf, the SDC is read again with propagated clocks, and
+# timing is repaired at the slow and fast corners.
 CTS_DB := $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha: FORCE | $(PLACE_DB)

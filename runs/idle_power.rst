@@ -1,19 +1,26 @@
-idle_power: idle against sustained standard-cell power
-=======================================================
+idle_power: idle against sustained power, standard cells and SRAMs
+===================================================================
 
-The specification limits the standard-cell power of the idle run (streams stalled,
-registers set) to 15% of that of the sustained run. The check simulates the netlist
-through the testbench's ``+test=idle`` and ``+test=workload`` runs, takes the
-activity of the design over each run's window, and reports internal, switching,
-leakage and total power of the standard cells in OpenROAD. The SRAMs are left out of
-every standard-cell figure and shown beside them. The target is ``make
-idle-power-report``, and it took 11 minutes (7 of them in simulation).
+The idle-power report simulates the routed netlist through the testbench's
+``+test=idle`` and ``+test=workload`` runs, takes the activity of the design over
+each run's window, and reports power at the typical corner in OpenROAD. It judges
+three figures:
 
-We ran it as ``make -f tools/power.mk idle-power-report`` on the placed design of
-commit 1844393 with the working tree's changes (netlist
-``build/flow/place/dravite_vqe.v``, sha256 ``22b3a750...5b9c0949``, with its DEF
-``9ff204f0...e8ef4fa41``). There is no SPEF yet, so the wires are estimated from the
-placement, and every figure below is an estimate on that account too.
+===============  ==============================================================  ===========================
+item             figure                                                          limit (make variable)
+===============  ==============================================================  ===========================
+``idle_ratio``   idle standard-cell power against sustained standard-cell power  15% (``POWER_LIMIT_PCT``)
+``sram_idle``    power of the seven SRAMs together in the idle run               1.0 mW (``POWER_SRAM_LIMIT_MW``)
+``block_ratio``  idle power of the whole block against sustained                 15% (``POWER_BLOCK_LIMIT_PCT``)
+===============  ==============================================================  ===========================
+
+The first is the specification's limit and has been judged since the placed
+design. The two SRAM lines were added for release 1.1, which gates each SRAM's
+clock when the memory is not accessed. Each SRAM's own figure and the sustained
+SRAM and whole-block figures are printed beside them. The target is ``make
+idle-power-report`` with the layout, netlist and SPEF given as ``HANDOFF_DB``,
+``HANDOFF_NETLIST`` and ``HANDOFF_SPEF`` (as ``make signoff`` gives them). It takes
+about 11 minutes, 5 of them in simulation.
 
 Method
 ------
@@ -29,60 +36,130 @@ Method
   an option of the simulator that the make include sets.
 - The SAIF lists nets, so every pin of a net takes the net's toggle density and duty.
   A design net without activity fails the check above 0.1% of the nets.
+- The activity run copies the layout, netlist and SPEF that it simulates into its
+  own folder, and the analysis reads that copy, so a flow run in between cannot
+  part them.
 - Power is taken at the typical corner (TT), where sign-off takes it, because power
-  for the chip budget is quoted there and the SRAMs have a typical view only. The
-  slow corner is shown for information.
-- Standard-cell power is the design total less the power of the seven SRAM
-  instances.
+  for the chip budget is quoted there and the SRAMs have a typical view only.
+- The whole block is the design total. Standard-cell power is the design total less
+  the power of the seven SRAM instances.
+- Every SRAM must appear in the power report with all four figures and leakage
+  above zero, and the design must hold exactly ``POWER_SRAM_COUNT`` (7) of them.
+  Otherwise the report fails, because an SRAM whose view has lost its power tables
+  would read as drawing nothing.
 
-Results
--------
+Release 1.0 and release 1.1
+---------------------------
 
-===================  ===================  ========================
-figure               idle                 workload
-===================  ===================  ========================
-window               316 to 20,312 ns     751 to 64,943 ns (whole)
-cycles               22,000               70,600
-nets annotated       85,731 of 85,731     85,731 of 85,731
-internal             1.800 mW             22.330 mW
-switching            0.103 mW             13.700 mW
-leakage              0.137 mW             0.127 mW
-total                1.992 mW             36.220 mW
-SRAMs (left out)     15.708 mW            20.180 mW
-===================  ===================  ========================
+The release 1.0 column comes from one run of the report as it now stands, with its
+SRAM lines, on route-12, the release 1.0 routed layout (``build/flow/final``, the
+layout of commit c785ce9, which signoff-08 rebuilt byte for byte from 200b460). Its
+DEF has sha256 ``05d25c63ba128577...``, the one that signoff-06 judged, the netlist
+``8471cda2c0e596e2...`` and the SPEF ``8a35164a3a2a87ac...``. It ran after the
+release, in two steps and with its own output folder. The activity step ran on the
+working tree of commit 2e64d84 (``v1.0``) and the analysis on that of 2e41ccc, with
+the report's changes not yet committed. Neither commit changes what the report
+reads, because the layout comes from ``build/flow/final``::
 
-::
+  make idle-power-activity POWER_DIR=build/reports/idle_power_r10 \
+    HANDOFF_DB=build/flow/final/dravite_vqe.def HANDOFF_NETLIST=build/flow/final/dravite_vqe.v \
+    HANDOFF_SPEF=build/flow/final/dravite_vqe.spef
+  make idle-power-report POWER_DIR=build/reports/idle_power_r10 (same HANDOFF_ variables) \
+    POWER_IDLE_SAIF=build/reports/idle_power_r10/idle.saif \
+    POWER_WORKLOAD_SAIF=build/reports/idle_power_r10/workload.saif
 
-  PASS idle_ratio: idle 1.992 mW is 5.5% of sustained 36.220 mW (limit 15%, TT corner)
-  INFO every figure above rests on estimated parasitics
-  idle_power: PASS
+The activity took 5 minutes and the analysis 6.5. The whole idle and workload runs
+ended in ``BENCH PASS``, and both window runs ended at their windows. The standard-cell figures are those that the README and signoff-08 quote
+for release 1.0.
 
-At the slow corner (``POWER_CORNER=SS``, same activity) leakage grows to 1.157 mW
-idle and 1.057 mW sustained, and the ratio to 9.4% (2.692 of 28.550 mW), which
-still passes. Idle power is almost all clock-pin power of the registers that are not
-behind a lane or unit clock gate.
+.. Release 1.1: name the run (layout, commit) in the paragraph below and fill
+   every "pending" cell of the table from its report.
 
-The workload window was taken whole, so it is not shortened. In the idle window
-61,332 nets are unknown for the whole window, because the lanes and memories are
-never written in that run. They hold still, so their power is leakage at an assumed
-duty of 0.5. In the workload window 864 nets are unknown for at most a third of it.
-Toggles to or from an unknown value are not counted.
+The release 1.1 figures are pending. They come from the same target on the routed
+layout with the SRAM clock gates.
 
-The SRAMs draw 15.7 mW in idle, 78% of their sustained figure. Their Liberty view
-charges clock-pin power at every edge whether or not the memory is enabled, and
-their clocks are not gated. This is outside the specification's limit, but it is
-most of the block's idle power.
+=================================  ======================  ======================
+figure (TT)                        release 1.0, route-12   release 1.1
+=================================  ======================  ======================
+idle window                        316 to 20,312 ns        pending
+workload window (whole)            751 to 64,943 ns        pending
+design nets annotated              87,760 of 87,760        pending
+idle, standard cells               3.492 mW                pending
+sustained, standard cells          49.970 mW               pending
+standard cells, idle / sustained   7.0%                    pending
+idle, SRAMs                        15.708 mW               pending
+sustained, SRAMs                   21.630 mW               pending
+idle, whole block                  19.200 mW               pending
+sustained, whole block             71.600 mW               pending
+whole block, idle / sustained      26.8%                   pending
+verdict                            FAIL (2 items)          pending
+=================================  ======================  ======================
 
-A first analysis failed on 95 design nets without activity. The flow had rewritten
-the placed DEF between the simulation and the analysis, so the two no longer named
-the same nets. The activity run now copies the layout, netlist and SPEF it simulates
-into its folder, and the analysis reads that copy.
+Each SRAM in the idle run, release 1.0 (the sustained run gives 3.090 mW for each):
 
-Bad input
----------
+=====================================  ================  ================  ==============
+SRAM                                   view              release 1.0       release 1.1
+=====================================  ================  ================  ==============
+``u_block_buffer.u_sram.u_sram``       fakeram7_64x256   3.090 mW          pending
+``u_window_buffer.u_bank_e0.u_sram``   fakeram_256x128   3.090 mW          pending
+``u_window_buffer.u_bank_e1.u_sram``   fakeram_256x128   3.090 mW          pending
+``u_window_buffer.u_bank_s0.u_sram``   fakeram_256x128   3.090 mW          pending
+``u_window_buffer.u_bank_s1.u_sram``   fakeram_256x128   3.090 mW          pending
+``u_pooling.u_tile.u_sram``            fakeram7_128x64   0.129 mW          pending
+``u_weighting.u_row_above.u_sram``     fakeram_256x64    0.129 mW          pending
+=====================================  ================  ================  ==============
 
-The idle activity was copied with the 18 lane clock nets (the lane gates' ``GCLK``
-outputs) given the toggles of ``core_clk``, as if the lanes were never gated::
+The report's judged lines on route-12::
+
+  PASS idle_ratio: idle 3.492 mW is 7.0% of sustained 49.970 mW (limit 15%, TT corner)
+  FAIL sram_idle: idle 15.708 mW over 7 SRAMs (limit 1.0 mW, TT corner), sustained 21.630 mW
+  FAIL block_ratio: idle 19.200 mW is 26.8% of sustained 71.600 mW, standard cells and SRAMs (limit 15%, TT corner)
+  idle_power: FAIL (2 items)
+
+Make ended with exit status 2. This is the expected verdict for release 1.0, and it
+is the first bad input of the SRAM lines. The SRAM views charge 2.96 mW of
+clock-pin power at 1.1 GHz on every edge, whether or not the memory is enabled, and
+in release 1.0 every SRAM clock but those of the pooling tile and the weighting row
+runs through the idle run. Idle standard-cell power is almost all clock-pin power of
+the registers that are not behind a lane or unit clock gate, with the clock trunk.
+
+Note that the seven SRAMs leak 0.903 mW between them (0.129 mW each) at TT, so
+``sram_idle`` leaves about 0.1 mW for clock-pin power. That is about 3% of the edges
+of one SRAM over the idle window.
+
+In the idle window 61,015 nets are unknown for part of it, because the lanes and
+memories are never written in that run. They hold still, so their power is leakage
+at an assumed duty of 0.5. In the workload window 863 nets are unknown for part of
+it. Toggles to or from an unknown value are not counted.
+
+Bad inputs
+----------
+
+SRAM view without power. A copy of the platform where ``fakeram_256x64`` (the
+weighting row's SRAM) has lost its ``internal_power`` groups and its
+``cell_leakage_power`` was given as ``HANDOFF_PLATFORM``, with route-12's activity::
+
+  make idle-power-report POWER_DIR=build/reports/idle_power_r10 (same HANDOFF_ and SAIF variables) \
+    HANDOFF_PLATFORM=$PWD/build/reports/idle_power_r10_bad/platform \
+    POWER_ANALYSIS_DIR=build/reports/idle_power_r10_bad/no_sram_power
+
+  INFO idle     SRAM u_pooling.u_tile.u_sram (fakeram7_128x64): internal 0.000 mW, leakage 0.129 mW, total 0.129 mW
+  FAIL sram_power: idle run: no leakage for u_weighting.u_row_above.u_sram (fakeram_256x64), its view has no power data
+  idle_power: FAIL (1 items)
+
+Make ended with exit status 2. The timer's own report gave that SRAM 0 mW in every
+column, which the earlier report would have added up as a true figure.
+
+SRAM count. The same inputs with ``POWER_SRAM_COUNT=8`` stop before any power is
+taken::
+
+  FAIL srams: 7 instances of fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_128x64, 8 expected
+  idle_power: FAIL (1 items)
+
+Lanes clocked in idle. This one ran on the placed design of commit 1844393 with the
+earlier report, which judged the standard cells only. The idle activity was copied
+with the 18 lane clock nets (the lane gates' ``GCLK`` outputs) given the toggles of
+``core_clk``, as if the lanes were never gated::
 
   nets=$(grep -A1 'u_cg_lane\.u_icg ' build/reports/idle_power/netlist.v \
     | sed -n 's/.*\.GCLK(\([^)]*\)).*/\1/p' | tr '\n' ' ')
@@ -100,29 +177,27 @@ outputs) given the toggles of ``core_clk``, as if the lanes were never gated::
 
 Make ended with exit status 2.
 
+Earlier runs
+------------
+
+The standard-cell line was first run on the placed design of commit 1844393, with
+wires estimated from the placement (idle 1.992 mW against 36.220 mW sustained,
+5.5%), and then on route-04 with its extracted parasitics (3.392 mW against
+50.770 mW, 6.7%). The clock tree took the idle figure from 1.99 to 3.39 mW, since
+the trunk and the ungated leaves toggle in idle too. At the slow corner
+(``POWER_CORNER=SS``, placed design) leakage grew to 1.157 mW idle and the ratio to
+9.4%.
+
+A first analysis of the placed design failed on 95 design nets without activity.
+The flow had rewritten the placed DEF between the simulation and the analysis, so
+the two no longer named the same nets. Since then the activity run keeps its own
+copy of the layout, as described under Method.
+
 Not checked
 -----------
 
-- Extracted parasitics and the routed netlist. The same target takes them through
-  ``HANDOFF_NETLIST`` and ``HANDOFF_SPEF``.
-- The clock tree, which does not exist yet. Its trunk runs in idle too, so the
-  ratio will rise once it is built.
 - Glitch power. The simulation has no delays.
-
-Routed layout
--------------
-
-On route-04 with its extracted parasitics (netlist sha256 ``93049e5d04dd1585...``),
-both gate-level runs passed the testbench, every design net carried activity, and
-the ratio passes with the clock tree in::
-
-  INFO idle     standard cells: internal 2.400 mW, switching 0.783 mW, leakage 0.177 mW, total 3.392 mW (SRAMs 15.708 mW left out)
-  INFO workload standard cells: internal 32.880 mW, switching 17.700 mW, leakage 0.147 mW, total 50.770 mW (SRAMs 21.630 mW left out)
-  PASS idle_ratio: idle 3.392 mW is 6.7% of sustained 50.770 mW (limit 15%, TT corner)
-
-The clock tree took the idle figure from 1.99 to 3.39 mW, since the trunk and the
-ungated leaves toggle in idle too. The SRAMs draw 15.7 mW in idle, because their
-clocks are not gated and their view charges clock-pin power on every edge; that is
-outside the standard-cell limit and is reported beside it. The figures rest on the
-SRAMs' typical-only views and are estimates.
-
+- The SRAM figures rest on the SRAMs' typical-only views, which charge the same
+  3.09 mW per clocked SRAM whatever its size, so every figure that includes the
+  SRAMs is an estimate.
+- The slow corner on route-12. It was run on the placed design only.

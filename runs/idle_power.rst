@@ -72,42 +72,53 @@ The activity took 5 minutes and the analysis 6.5. The whole idle and workload ru
 ended in ``BENCH PASS``, and both window runs ended at their windows. The standard-cell figures are those that the README and signoff-08 quote
 for release 1.0.
 
-.. Release 1.1: name the run (layout, commit) in the paragraph below and fill
-   every "pending" cell of the table from its report.
-
-The release 1.1 figures are pending. They come from the same target on the routed
-layout with the SRAM clock gates.
+The release 1.1 figures come from the same targets on route-13, the layout with
+the SRAM clock gates (commit 343ed53's build, run at commit 9cfdc32 with
+``make idle-power-report`` and the final views of ``build/flow/final``, as ``make
+signoff`` passes them). Both whole runs ended in ``BENCH PASS``.
 
 =================================  ======================  ======================
 figure (TT)                        release 1.0, route-12   release 1.1
 =================================  ======================  ======================
-idle window                        316 to 20,312 ns        pending
-workload window (whole)            751 to 64,943 ns        pending
-design nets annotated              87,760 of 87,760        pending
-idle, standard cells               3.492 mW                pending
-sustained, standard cells          49.970 mW               pending
-standard cells, idle / sustained   7.0%                    pending
-idle, SRAMs                        15.708 mW               pending
-sustained, SRAMs                   21.630 mW               pending
-idle, whole block                  19.200 mW               pending
-sustained, whole block             71.600 mW               pending
-whole block, idle / sustained      26.8%                   pending
-verdict                            FAIL (2 items)          pending
+idle window                        316 to 20,312 ns        316 to 20,312 ns
+workload window (whole)            751 to 64,943 ns        751 to 64,943 ns
+design nets annotated              87,760 of 87,760        87,358 of 87,358
+idle, standard cells               3.492 mW                3.457 mW
+sustained, standard cells          49.970 mW               49.605 mW
+standard cells, idle / sustained   7.0%                    7.0%
+idle, SRAMs                        15.708 mW               0.903 mW
+sustained, SRAMs                   21.630 mW               9.795 mW
+idle, whole block                  19.200 mW               4.360 mW
+sustained, whole block             71.600 mW               59.400 mW
+whole block, idle / sustained      26.8%                   7.3%
+verdict                            FAIL (2 items)          PASS
 =================================  ======================  ======================
 
-Each SRAM in the idle run, release 1.0 (the sustained run gives 3.090 mW for each):
+Each SRAM in the idle run (release 1.0's sustained run gives 3.090 mW for each):
 
 =====================================  ================  ================  ==============
 SRAM                                   view              release 1.0       release 1.1
 =====================================  ================  ================  ==============
-``u_block_buffer.u_sram.u_sram``       fakeram7_64x256   3.090 mW          pending
-``u_window_buffer.u_bank_e0.u_sram``   fakeram_256x128   3.090 mW          pending
-``u_window_buffer.u_bank_e1.u_sram``   fakeram_256x128   3.090 mW          pending
-``u_window_buffer.u_bank_s0.u_sram``   fakeram_256x128   3.090 mW          pending
-``u_window_buffer.u_bank_s1.u_sram``   fakeram_256x128   3.090 mW          pending
-``u_pooling.u_tile.u_sram``            fakeram7_128x64   0.129 mW          pending
-``u_weighting.u_row_above.u_sram``     fakeram_256x64    0.129 mW          pending
+``u_block_buffer.u_sram.u_sram``       fakeram7_64x256   3.090 mW          0.129 mW
+``u_window_buffer.u_bank_e0.u_sram``   fakeram_256x128   3.090 mW          0.129 mW
+``u_window_buffer.u_bank_e1.u_sram``   fakeram_256x128   3.090 mW          0.129 mW
+``u_window_buffer.u_bank_s0.u_sram``   fakeram_256x128   3.090 mW          0.129 mW
+``u_window_buffer.u_bank_s1.u_sram``   fakeram_256x128   3.090 mW          0.129 mW
+``u_pooling.u_tile.u_sram``            fakeram7_128x64   0.129 mW          0.129 mW
+``u_weighting.u_row_above.u_sram``     fakeram_256x64    0.129 mW          0.129 mW
 =====================================  ================  ================  ==============
+
+In release 1.1's sustained run the SRAMs draw 1.650 mW for each window bank,
+2.920 mW for the block buffer and 0.137 and 0.138 mW for the row-above and tile
+buffers, 9.795 mW in all, against 21.630 mW with free-running clocks. In the idle
+run every macro draws its leakage alone. The judged lines on route-13::
+
+  PASS idle_ratio: idle 3.457 mW is 7.0% of sustained 49.605 mW (limit 15%, TT corner)
+  PASS sram_idle: idle 0.903 mW over 7 SRAMs (limit 1.0 mW, TT corner), sustained 9.795 mW
+  PASS block_ratio: idle 4.360 mW is 7.3% of sustained 59.400 mW, standard cells and SRAMs (limit 15%, TT corner)
+  idle_power: PASS
+
+The report took 12 minutes there, with sign-off running beside it.
 
 The report's judged lines on route-12::
 

@@ -40,3 +40,5 @@ signoff-06,2026-12-21,c785ce9,sign-off of route-12 with --record (SIGNOFF PASS),
 eco-01,2026-12-21,c785ce9,ECO stage on a copy of route-12 with a planted setup miss (-10.1 ps; repaired to +7.1 ps in the stage's own view),7.1,0.0,2.0,,0,,
 signoff-07,2026-12-21,13ed2c9,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 0 of 9 steps failed),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
 signoff-08,2026-12-21,200b460,make signoff SIGNOFF_FLAGS=--release from a clean checkout of the release (SIGNOFF PASS; 0 of 9 steps failed),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
+route-13,2026-12-22,343ed53,GDS (a clock gate per SRAM at its clock pin, fed two levels above the nearest ungated leaf; ECO stage found nothing),35.9,0.0,2.8,1 (0 short of tracks),0,20322,81205
+signoff-09,2026-12-22,343ed53,sign-off of route-13 with --record (SIGNOFF PASS),35.9,0.0,2.8,1 (0 short of tracks),0,20322,81205

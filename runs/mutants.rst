@@ -434,3 +434,27 @@ Not shown
   testbench run reaches one in every pass.
 - The mutant raises idle clock activity in lane 2, which only the idle power
   figure would see.
+
+With the SRAM clock gates (signoff-09)
+--------------------------------------
+
+signoff-09 drew the same 54 mutants on the RTL with a clock gate in every SRAM
+wrapper. The draw names mutants by net, and the old mutant 13 is now number 15,
+named after another alias of ``scan_en``. Over all modules 26 of 30 were caught,
+with survivors 4, 15, 29 and 30 as before, so ``make mutant-proofs`` covers them
+as above (its pooling harness takes the unit's three new ports). In control logic
+19 of 20 were caught.
+
+The new survivor is control mutant 95, which loads ``up_y`` in the weighting
+unit at every edge instead of only when ``up_read_pending`` is high. Release 1.0's
+SRAM models caught it, because an edge with ``ce_in`` low made the row-above
+macro's output the inverse of the last word read. With the macro's clock gated
+that output holds from the read until the next access, which is the block's own
+write at the same address, and a write puts the old word, the word that was read,
+on the output. ``up_y`` then changes outside a take only in blocks without an
+upper neighbour, where it is not used. We found no port sequence that shows it,
+and it is not proved equivalent. The SRAM read check's stray-load rule fails it
+(``make sram-read-check-test``, case row-above-every-edge, 13 stray loads in
+``test=small``), so it has a test, but that check reaches inside the design and
+is not part of sign-off's bench, where the mutant counts as a survivor (run record
+sram-gates-function).

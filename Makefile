@@ -106,7 +106,8 @@ floorplan: $(FLOORPLAN_DB)
 # First global placement, scan stitching by location, timing-driven global placement,
 # repair, detailed placement and the flow's own checks; then the placed views.
 $(STAMPS)/place.sha: FORCE | $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/clock_gates.tcl \
+	$(call stamp,$(FLOORPLAN_DB) $(SDC) flow/config.mk flow/pins.tcl flow/pins_release_1_0.tcl flow/scan_stitch.tcl \
+	  flow/clock_gates.tcl \
 	  flow/place_checks.tcl flow/place_views.tcl flow/place_images.tcl,$(flow_tool_settings))
 
 $(PLACE_DB): $(STAMPS)/place.sha
@@ -295,6 +296,24 @@ hold-classes:
 	  { tail -n 3 $(HOLD_CLASSES_DIR)/openroad.log; exit 1; }
 	grep '^hold_classes: ' $(HOLD_CLASSES_DIR)/openroad.log | tee $(HOLD_CLASSES_DIR)/report.txt
 
+# PINS AGAINST RELEASE 1.0
+# Every signal pin of the routed DEF must stand where flow/pins_release_1_0.tcl puts it.
+# That file is generated from release 1.0's placed DEF by scripts/pin_placement.tcl,
+# and the same script reads the routed DEF here.
+PINS_CHECK_DEF ?= $(FINAL_DEF)
+PINS_CHECK_DIR := build/reports/pins_check
+
+.PHONY: pins-check
+pins-check:
+	rm -rf $(PINS_CHECK_DIR) && mkdir -p $(PINS_CHECK_DIR)
+	tclsh scripts/pin_placement.tcl $(PINS_CHECK_DEF) "$(PINS_CHECK_DEF)" > $(PINS_CHECK_DIR)/pins.tcl
+	grep -v '^#' flow/pins_release_1_0.tcl > $(PINS_CHECK_DIR)/release_1_0.txt
+	grep -v '^#' $(PINS_CHECK_DIR)/pins.tcl > $(PINS_CHECK_DIR)/routed.txt
+	@if diff $(PINS_CHECK_DIR)/release_1_0.txt $(PINS_CHECK_DIR)/routed.txt > $(PINS_CHECK_DIR)/diff.txt; then \
+	  echo "pins_check: PASS, $$(wc -l < $(PINS_CHECK_DIR)/routed.txt) signal pins where release 1.0 had them"; \
+	else echo "pins_check: FAIL, $$(grep -c '^>' $(PINS_CHECK_DIR)/diff.txt) pins differ from release 1.0:"; \
+	  head -n 6 $(PINS_CHECK_DIR)/diff.txt; exit 1; fi
+
 # The small picture of the placed layout, built with the placement into the build
 # folder only.
 .PHONY: picture
@@ -346,7 +365,7 @@ SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
 SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
-  hold-classes mutant-proofs sram-read-check
+  hold-classes mutant-proofs sram-read-check pins-check
 
 .PHONY: signoff signoff-full
 signoff-full:

@@ -53,6 +53,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# The chip's top is built around release 1.0's abstract, so after the pin placer every
+# signal pin goes back where release 1.0 had it.
+export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_release_1_0.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

@@ -297,9 +297,12 @@ hold-classes:
 	grep '^hold_classes: ' $(HOLD_CLASSES_DIR)/openroad.log | tee $(HOLD_CLASSES_DIR)/report.txt
 
 # PINS AGAINST RELEASE 1.0
-# Every signal pin of the routed DEF must stand where flow/pins_release_1_0.tcl puts it.
-# That file is generated from release 1.0's placed DEF by scripts/pin_placement.tcl,
-# and the same script reads the routed DEF here.
+# Every signal pin of the routed DEF must stand, on the same layer, within 1 nm of
+# where flow/pins_release_1_0.tcl puts it. That file is generated from release 1.0's
+# placed DEF by scripts/pin_placement.tcl, and the same script reads the routed DEF
+# here. The 1 nm is the pin placer's rounding: a west-edge pin placed by location
+# has its origin 1 nm further in than the placer's own, and its shape ends on the
+# die edge all the same.
 PINS_CHECK_DEF ?= $(FINAL_DEF)
 PINS_CHECK_DIR := build/reports/pins_check
 
@@ -307,12 +310,15 @@ PINS_CHECK_DIR := build/reports/pins_check
 pins-check:
 	rm -rf $(PINS_CHECK_DIR) && mkdir -p $(PINS_CHECK_DIR)
 	tclsh scripts/pin_placement.tcl $(PINS_CHECK_DEF) "$(PINS_CHECK_DEF)" > $(PINS_CHECK_DIR)/pins.tcl
-	grep -v '^#' flow/pins_release_1_0.tcl > $(PINS_CHECK_DIR)/release_1_0.txt
-	grep -v '^#' $(PINS_CHECK_DIR)/pins.tcl > $(PINS_CHECK_DIR)/routed.txt
-	@if diff $(PINS_CHECK_DIR)/release_1_0.txt $(PINS_CHECK_DIR)/routed.txt > $(PINS_CHECK_DIR)/diff.txt; then \
-	  echo "pins_check: PASS, $$(wc -l < $(PINS_CHECK_DIR)/routed.txt) signal pins where release 1.0 had them"; \
-	else echo "pins_check: FAIL, $$(grep -c '^>' $(PINS_CHECK_DIR)/diff.txt) pins differ from release 1.0:"; \
-	  head -n 6 $(PINS_CHECK_DIR)/diff.txt; exit 1; fi
+	@awk 'FNR == 1 {file++} /^place_pin / {gsub(/[{}]/, ""); key = $$3; \
+	    if (file == 1) {layer[key] = $$5; x[key] = $$7; y[key] = $$8; next} \
+	    seen[key] = 1; dx = $$7 - x[key]; dy = $$8 - y[key]; \
+	    if (!(key in layer) || $$5 != layer[key] || dx > 0.0011 || dx < -0.0011 || dy > 0.0011 || dy < -0.0011) \
+	      {bad++; if (bad <= 6) print "  " key " at " $$5 " " $$7 " " $$8}} \
+	  END {for (key in layer) if (!(key in seen)) {bad++; print "  " key " missing"}; \
+	    if (bad) {print "pins_check: FAIL, " bad " of " length(layer) " pins differ from release 1.0"; exit 1} \
+	    print "pins_check: PASS, " length(seen) " signal pins within 1 nm of release 1.0, on the same layers"}' \
+	  flow/pins_release_1_0.tcl $(PINS_CHECK_DIR)/pins.tcl | tee $(PINS_CHECK_DIR)/report.txt
 
 # The small picture of the placed layout, built with the placement into the build
 # folder only.

@@ -52,10 +52,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-# The chip's top is built around release 1.0's abstract, so after the pin placer every
-# signal pin goes back where release 1.0 had it.
-export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_release_1_0.tcl
+# The chip's top is built around release 1.0's abstract, so every signal pin goes
+# where release 1.0 had it before the pin placer runs, which then finds none left
+# to place. The edge constraints of pins.tcl are kept in the database from the step
+# before. A hook after the pin placer would run after its database is written.
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_release_1_0.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

@@ -885,6 +885,12 @@ The 392 west pins on the 163.6 um edge need an average pitch of 0.42 um,
 about six M6 tracks.
 ``core_clk`` sits at the middle of the south edge and ``ctrl_clk`` beside it.
 
+The pin placer follows the placement, so a new netlist would move pins along
+their edges. From release 1.1 every signal pin is placed, before the pin placer
+runs, where release 1.0 had it, from a list generated from release 1.0's placed
+layout, so the abstract that the chip's top is built around stays valid. A pin
+check holds each routed layout to that list.
+
 The floorplan, pin placement, grid and clock structure are scripts that find
 their objects by name pattern. We judge them from the first placement's
 congestion map and picture, and change them from what those show.

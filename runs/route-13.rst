@@ -3,7 +3,10 @@ route-13: the SRAM clock gates in the layout
 
 route-13 is the layout of commit 343ed53: the RTL of release 1.0 with a clock gate
 in every SRAM wrapper (Dravite-VQE plan, section SRAM clock gates), on the same
-outline, pins and grid. It was built four times side by side (runs A to D) from
+outline and grid. Its pin placer moved 454 of the 610 signal pins along their
+edges, which showed when the integration notes' pin table was read from its
+views, so the release layout is route-14, with the pins of release 1.0 (run
+record route-14). It was built four times side by side (runs A to D) from
 the same netlist, and run B is kept. ``make final`` in the project's own build
 folder gave the same DEF byte for byte (sha256 ``a9bffe27...0a6319``).
 

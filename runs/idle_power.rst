@@ -72,17 +72,21 @@ The activity took 5 minutes and the analysis 6.5. The whole idle and workload ru
 ended in ``BENCH PASS``, and both window runs ended at their windows. The standard-cell figures are those that the README and signoff-08 quote
 for release 1.0.
 
-The release 1.1 figures come from the same targets on route-13, the layout with
-the SRAM clock gates (commit 343ed53's build, run at commit 9cfdc32 with
-``make idle-power-report`` and the final views of ``build/flow/final``, as ``make
-signoff`` passes them). Both whole runs ended in ``BENCH PASS``.
+The release 1.1 figures come from the same targets on route-14, the release
+layout with the SRAM clock gates (commit bd5ee54's build, run at commit 2db37e8
+with ``make idle-power-report`` and the final views of ``build/flow/final``, as
+``make signoff`` passes them; 15 minutes with sign-off running beside it). Both
+whole runs ended in ``BENCH PASS``. route-13, the same design with moved pins,
+gave the same judged figures to the report's precision (its idle standard cells
+split 2.500 / 0.781 / 0.177 mW into internal, switching and leakage, route-14's
+2.500 / 0.777 / 0.187 mW).
 
 =================================  ======================  ======================
 figure (TT)                        release 1.0, route-12   release 1.1
 =================================  ======================  ======================
 idle window                        316 to 20,312 ns        316 to 20,312 ns
 workload window (whole)            751 to 64,943 ns        751 to 64,943 ns
-design nets annotated              87,760 of 87,760        87,358 of 87,358
+design nets annotated              87,760 of 87,760        87,448 of 87,448
 idle, standard cells               3.492 mW                3.457 mW
 sustained, standard cells          49.970 mW               49.605 mW
 standard cells, idle / sustained   7.0%                    7.0%
@@ -111,14 +115,12 @@ SRAM                                   view              release 1.0       relea
 In release 1.1's sustained run the SRAMs draw 1.650 mW for each window bank,
 2.920 mW for the block buffer and 0.137 and 0.138 mW for the row-above and tile
 buffers, 9.795 mW in all, against 21.630 mW with free-running clocks. In the idle
-run every macro draws its leakage alone. The judged lines on route-13::
+run every macro draws its leakage alone. The judged lines on route-14::
 
   PASS idle_ratio: idle 3.457 mW is 7.0% of sustained 49.605 mW (limit 15%, TT corner)
   PASS sram_idle: idle 0.903 mW over 7 SRAMs (limit 1.0 mW, TT corner), sustained 9.795 mW
   PASS block_ratio: idle 4.360 mW is 7.3% of sustained 59.400 mW, standard cells and SRAMs (limit 15%, TT corner)
   idle_power: PASS
-
-The report took 12 minutes there, with sign-off running beside it.
 
 The report's judged lines on route-12::
 

@@ -220,7 +220,7 @@ current design.
      - The flow takes each SRAM gate's CLK pin off before the tree, places the
        gate at its macro's clock pin, and after the tree feeds it from a copy
        of the buffer two levels above the nearest ungated register leaf.
-     - run record route-13 (clock tree log, clock report's SRAM lines)
+     - run records route-13 and route-14 (clock tree log, clock report's SRAM lines)
    * - GR-2
      - The wrapper's ICGx2 drives the macro's 25 fF clock pin with about 120 to
        130 ps of rise transition at SS, over the 60 ps clock limit, and about
@@ -231,14 +231,14 @@ current design.
        limit with a delay close to a leaf buffer's. The wrapper keeps the
        common gate cell, as every other gate does.
      - transition report, clock report (SRAM arrivals), ``make hold-classes``
-       (SRAM class), run record route-13
+       (SRAM class), run records route-13 and route-14
    * - GR-3
      - The clock report judges each gate's distance to its sinks from their
        instance boxes. An SRAM gate's only sink is a macro, so the gate would
        be measured against the macro's corner, 20 to 84 um from its clock pin.
      - medium
      - A macro sink is measured at its clock pin.
-     - clock report on route-13
+     - clock report on route-13 and route-14
    * - GR-4
      - The pooling unit loads its tile-entry register for the first block of a
        tile too, which reads nothing, and so takes a word that follows no read.
@@ -256,7 +256,7 @@ current design.
      - low
      - The plan states the exception and the slack it takes from. The enable
        is timed as a clock-gating check.
-     - sign-off slack at SS aged (gating checks), run record route-13
+     - sign-off slack at SS aged (gating checks), run record route-14 (enable checks of the clock report)
    * - GR-6
      - A gate enable held open, or a test enable cut from ``scan_en``, changes
        nothing at the ports, so neither would be caught by a port test.
@@ -291,7 +291,7 @@ current design.
        nearest leaf is not one of their units' leaves.
      - low
      - The plan says how the SRAM gates are fed and states the arrival target.
-     - clock report on route-13
+     - clock report on route-14
    * - GR-10
      - The gate table called the stream input-register gates optional, and the
        RTL builds them.

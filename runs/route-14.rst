@@ -34,6 +34,10 @@ layout checks did not see it.
 
     pins_check: PASS, 610 signal pins within 1 nm of release 1.0, on the same layers
 
+  The script itself stops on a DEF cut short (``no PINS section``) and on one
+  whose PINS count disagrees with its entries (``612 pin entries, the PINS line
+  says 613``), rather than writing a short list.
+
 Results
 -------
 

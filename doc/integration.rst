@@ -1,16 +1,16 @@
 Dravite-VQE integration notes
 =============================
 
-Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 81,630 placed cells
+Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 81,299 placed cells
 and seven single-port SRAMs on a die of 249.75 x 167.94 um (core 245.43 x
 163.62 um). The chip carries four copies, one per channel. These notes give the
 chip team what it needs to place, supply, clock and time the block. The ports
 and registers themselves are specified in Dravite-VQE interface.
 
-The figures below come from the routed layout of run route-12, its sign-off run
-signoff-06 (SIGNOFF PASS) and the project's reports on the same layout. Figures
+The figures below come from the routed layout of run route-14, its sign-off run
+signoff-11 (SIGNOFF PASS) and the project's reports on the same layout. Figures
 that ``make handoff`` computes from that layout are marked "hand-off views of
-route-12".
+route-14". Release 1.0 was route-12 with signoff-06.
 
 
 Views
@@ -55,7 +55,8 @@ the layout that it was written from. None of them is committed.
    * - ``dravite_vqe_transition_report.txt``
      - worst transitions on clock and data nets, at SS with ageing
    * - ``dravite_vqe_idle_power_report.txt``
-     - idle and sustained standard-cell power, at TT
+     - idle and sustained power of the standard cells, of each SRAM and of the
+       whole block, at TT
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction under each corner's name. The timing models were written one corner
@@ -70,7 +71,8 @@ Pins
 All 610 signal pins lie on the edges that the requirements give them. Positions
 are pin centres along the edge, in um from the die's lower-left corner (y on
 the west and east edges, x on the south edge), from the hand-off views of
-route-12.
+route-14. The abstract's signal pins are those of release 1.0, at the same
+positions and on the same layers.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +188,7 @@ tree is balanced to the ``core_clk`` tree.
 Insertion delay is the late arrival of the rising edge at a register or SRAM
 clock pin, counted from the block's clock pin. Skew is the spread of that
 arrival over all sinks of the clock. The figures are from the hand-off views of
-route-12, with ageing at SS only.
+route-14, with ageing at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -202,55 +204,63 @@ route-12, with ageing at SS only.
    * - SS aged
      - ``core_clk``
      - 14,472
-     - 217.1
-     - 247.2
-     - 265.9
-     - 48.8
+     - 214.0
+     - 245.2
+     - 263.6
+     - 49.6
    * - SS aged
      - ``ctrl_clk``
      - 369
-     - 237.9
-     - 249.0
-     - 250.8
-     - 12.9
+     - 258.5
+     - 262.1
+     - 264.0
+     - 5.5
    * - TT
      - ``core_clk``
      - 14,472
-     - 162.3
-     - 183.3
-     - 197.6
-     - 35.3
+     - 159.6
+     - 181.4
+     - 197.2
+     - 37.6
    * - TT
      - ``ctrl_clk``
      - 369
-     - 179.3
-     - 185.4
-     - 186.7
-     - 7.3
+     - 192.7
+     - 194.9
+     - 196.3
+     - 3.6
    * - FF
      - ``core_clk``
      - 14,472
-     - 136.3
-     - 152.9
-     - 165.3
-     - 29.0
+     - 133.9
+     - 150.8
+     - 165.5
+     - 31.6
    * - FF
      - ``ctrl_clk``
      - 369
-     - 151.1
-     - 154.8
-     - 156.0
-     - 4.9
+     - 161.0
+     - 162.7
+     - 163.9
+     - 2.9
 
-The ``core_clk`` sinks include the seven SRAM clock pins, which are clocked one
-buffer stage ahead of the registers and are the earliest sinks in the table. Over
-both clocks together the clock report on route-12 read 48.0 ps of skew and
-266.0 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.6% of the
-trunk on M6 and M7. Over the registers alone sign-off read 26.2 ps of skew
-(signoff-06). For balancing the four engines, the chip's tree should take the mean
-arrival as each engine's insertion delay at that corner. The timing models give
-the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
-clock pin, as a table over the clock's input transition.
+The ``core_clk`` sinks include the seven SRAM clock pins. Each SRAM is clocked
+through its own clock gate, placed beside the macro's clock pin and opened only
+at the edges where the macro is accessed. The gate hangs from the ungated
+``core_clk`` tree, fed from a copy of the buffer two levels above the nearest
+register leaf. At SS with ageing the SRAM pins arrive at 214.0 to 233.5 ps
+(clock report), and the tile buffer's pin is the earliest sink of the block. The
+``ctrl_clk`` registers arrive on average 16.9 ps after the ``core_clk`` sinks at
+SS (13.5 ps at TT, 11.9 ps at FF).
+
+Over both clocks together the clock report on route-14 read 50.0 ps of skew and
+264.0 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.7% of the
+trunk on M6 and M7 and at least 99.2% on the way to each of the 35 gates. Over
+the registers alone sign-off read 24.7 ps of skew (signoff-11). For balancing the
+four engines, the chip's tree should take the mean arrival as each engine's
+insertion delay at that corner. The timing models give the same tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, as a table
+over the clock's input transition.
 
 
 Port budgets
@@ -296,7 +306,7 @@ from the late arrival at its reference pin for setup and from the early arrival
 for hold, so with the resolved numbers the output paths come out tighter than
 signed off by up to the early-to-late spread at the pin, never looser.
 
-.. list-table:: Clock arrival at the reference pins, hand-off views of route-12
+.. list-table:: Clock arrival at the reference pins, hand-off views of route-14
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -306,29 +316,29 @@ signed off by up to the early-to-late spread at the pin, never looser.
      - ``ctrl_clk`` early (ps)
      - ``ctrl_clk`` late (ps)
    * - SS aged
-     - 206.4
-     - 246.8
-     - 210.0
-     - 249.2
+     - 204.7
+     - 245.2
+     - 221.2
+     - 262.3
    * - TT
-     - 159.0
-     - 183.2
-     - 162.7
-     - 185.5
+     - 157.4
+     - 181.3
+     - 171.4
+     - 195.1
    * - FF
-     - 133.6
-     - 152.4
-     - 136.3
-     - 155.0
+     - 131.6
+     - 150.7
+     - 144.0
+     - 162.3
 
 ``make handoff`` checks the functional SDC at SS and FF and the shift SDC at SS
 in plain OpenSTA, against the signed-off SDC read with its helper on the same
 netlist and SPEF. check_setup must report the same and the input paths must
 agree within 0.5 ps. The output paths, and with them the worst path of the
-design, may be tighter by up to the spread but never looser. On route-12 at SS
-the resolved file gave 88.3 ps of output setup slack and 48.9 ps of output hold
-slack, against 128.6 and 89.1 ps with the reference pins, and the input paths
-agreed within 0.2 ps (hand-off views of route-12).
+design, may be tighter by up to the spread but never looser. On route-14 at SS
+the resolved file gave 110.6 ps of output setup slack and 51.9 ps of output hold
+slack, against 150.9 and 92.0 ps with the reference pins, and the input paths
+agreed within 0.4 ps (hand-off views of route-14).
 
 
 Resets
@@ -367,7 +377,7 @@ Scan
 Scan has 16 chains and shifts at 100 MHz on both clocks. Chains 0 to 14 hold
 the ``core_clk`` flops and chain 15 the ``ctrl_clk`` flops, so no chain mixes the
 domains. The reset synchronizers and the SRAMs are not on the chains. The
-figures are from the hand-off views of route-12.
+figures are from the hand-off views of route-14.
 
 .. list-table::
    :header-rows: 1
@@ -445,36 +455,68 @@ to 165.789 um. The chip's grid connects there.
      - y = 10.76 + 10.8 k
      - obstructions, x = 2.592 to 245.960 or 247.590
 
-The grid is that of route-12 (M9 every 10.8 um since route-11). The chip's M9
+The grid is that of route-14, unchanged since route-11. The chip's M9
 straps must land on the block's M9 pins, at the same 10.8 um pitch and offsets
 for each net, so that every strap of the block is fed from above. The block's own M8 straps stand as obstructions in the abstract, and the
 chip routes no M8 across them.
 
-.. list-table:: Power at TT, the project's idle-power report on route-12
+.. list-table:: Power at TT, the project's idle-power report on route-14
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Run of the testbench
      - Standard cells (mW)
      - SRAMs (mW)
-     - Total (mW)
+     - Whole block (mW)
    * - sustained (``test=workload``)
-     - 49.97
-     - 21.63
-     - 71.60
+     - 49.605
+     - 9.795
+     - 59.400
    * - idle (``test=idle``)
-     - 3.49
-     - 15.71
-     - 19.20
+     - 3.457
+     - 0.903
+     - 4.360
 
-Idle standard-cell power is 7.0% of sustained (limit 15%). The SRAMs have only
-typical timing and power views, so their share is an estimate, as is every
-figure that includes it. Their clocks are not gated, which is why they draw
-most of the idle power. Sign-off's own power figure for the workload is 92.29 mW
-(signoff-06), with its own activity.
+Idle power is 7.0% of sustained for the standard cells and 7.3% for the whole
+block (limit 15% for each), and the seven SRAMs draw 0.903 mW in idle (limit
+1.0 mW). The SRAMs take 16.5% of the whole block's power in sustained operation
+and 20.7% in idle. Each SRAM's clock is gated per access, so an SRAM draws power
+in proportion to how often it is accessed:
 
-Static drop at SS, with every SRAM taken as 3 mW and the supply fed at the M9
-pins, is 0.92% on VDD and 0.84% on VSS (signoff-06), against 2%. The block is flat, so its share of the chip's drop budget is this
+.. list-table:: SRAM power at TT, idle-power report on route-14
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SRAM
+     - Sustained (mW)
+     - Idle (mW)
+   * - each window bank (S0, S1, E0, E1)
+     - 1.650
+     - 0.129
+   * - block buffer
+     - 2.920
+     - 0.129
+   * - row-above buffer
+     - 0.137
+     - 0.129
+   * - tile buffer
+     - 0.138
+     - 0.129
+
+In the idle run no SRAM is clocked, and each draws only its leakage of
+0.129 mW. The SRAMs have only typical timing and power views, which charge the
+same power at every clocked edge whatever the macro's size, so every SRAM figure
+here is an estimate, as is every figure that includes one. In release 1.0 (route-12) the
+SRAM clocks ran free, and the same report read 21.630 mW sustained and
+15.708 mW idle for the SRAMs, of 71.600 and 19.200 mW for the whole block (30.2%
+and 81.8%). Sign-off's own power figure for the workload is 80.05 mW
+(signoff-11), with its own activity. It puts 30.90 mW of that in the SRAMs,
+because it adds the 3 mW of the requirements to each SRAM's own figure.
+
+Static drop is 0.86% on VDD and 0.72% on VSS (signoff-11), against 2%. Sign-off
+takes it at 0.70 V with the supply fed at the M9 pins and its own power for every
+instance, which puts each SRAM at 3.1 to 6.0 mW, no SRAM below the 3 mW of the
+requirements. The block is flat, so its share of the chip's drop budget is this
 figure, and the chip's own grid adds to it.
 
 
@@ -508,14 +550,18 @@ cells, for example at SS::
   set_timing_derate -cell_delay -late 1.092 [get_cells u_engine]
   set_timing_derate -cell_delay -early 0.95 [get_cells u_engine]
 
-Read back so under a chip-side top at SS, the model timed every interface within
-3.4 ps of the flat netlist, on the safe side (run record handoff-01). Without the
-derate its outputs read 36 to 49 ps too much setup slack and 16 to 22 ps too
-much hold slack. The
-maximum transition is 120 ps on data nets and 60 ps on clock nets. The SRAMs'
-typical views are used at every corner, hence their wider derate.
+Read back so under a chip-side top at SS, the model of route-14 timed every
+interface within 2.2 ps tighter and 1.0 ps looser than the flat netlist, except
+the hold of ``rec_tready``. There the model reads 49.6 ps of hold slack where
+the flat netlist reads 58.3 ps, 8.7 ps on the safe side but beyond the 5.0 ps
+that the read-back allows, so the read-back fails on that line (run record
+handoff-02). On route-12, without the chip's derate, the model's outputs read 36
+to 49 ps too much setup slack and 16 to 22 ps too much hold slack (run record
+handoff-01). The maximum transition is 120 ps on data nets and 60 ps on clock
+nets. The SRAMs' typical views are used at every corner, hence their wider
+derate.
 
-.. list-table:: Worst slack in ps, signoff-06
+.. list-table:: Worst slack in ps, signoff-11
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -524,21 +570,21 @@ typical views are used at every corner, hence their wider derate.
      - TT
      - FF
    * - setup, ``func``
-     - +32.6
-     - +200.0
-     - +246.4
+     - +28.8
+     - +204.0
+     - +246.2
    * - hold, ``func``
-     - +15.0
-     - +11.6
-     - +5.2
+     - +17.9
+     - +15.3
+     - +6.1
    * - setup, ``shift``
-     - +873.8
-     - +885.1
-     - +892.0
+     - +865.7
+     - +880.0
+     - +888.3
    * - hold, ``shift``
-     - +15.0
-     - +11.6
-     - +5.2
+     - +17.9
+     - +15.3
+     - +6.1
 
 
 Known limits
@@ -546,21 +592,29 @@ Known limits
 
 - The SRAMs have typical views only. Power, drop and every path through an SRAM
   are estimates at every corner.
-- Hold at FF has 5.2 ps to spare inside the block. Flat timing at the chip can
-  read hold a few ps worse than the block alone, so the chip should time the
-  block flat at FF with the netlist and SPEF.
+- Hold at FF has 6.1 ps to spare inside the block, on the path from
+  ``cur_tdata[1]`` into the current-block input register. Flat timing at the
+  chip can read hold a few ps worse than the block alone, so the chip should
+  time the block flat at FF with the netlist and SPEF.
 - The timing models and the resolved SDC files are written from the router's
   own extraction. Sign-off extracts again with its own tool, and the two differ
-  by a few ps on the worst paths: the router's own timing read 23.2 ps of setup
-  slack at SS on route-12, where sign-off read 32.6 ps (signoff-06).
+  by a few ps on the worst paths: the router's own timing read 22.4 ps of setup
+  slack at SS on route-14, where sign-off read 28.8 ps (signoff-11).
 - The timing models' delay arcs carry no derate, and the chip must derate the
   block's instance (section Timing corners and derates). Only the SS model was
   read back; TT and FF were not.
+- The SS model's hold arc on ``rec_tready`` is pessimistic by about 10 ps for a
+  falling input, which makes the interface's hold 8.7 ps tighter than flat
+  timing, and its read-back fails (run record handoff-02). The router, which
+  writes the models from its own timing, times one gate on that path about
+  10 ps faster than OpenSTA does. The chip can take the model's figure as it
+  stands. Where it needs those ps, it should time the block flat rather than
+  add delay on ``rec_tready``.
 - Output port delays in the resolved SDC files are pessimistic by up to the
   early-to-late clock spread at the reference pin, as described under Port
   budgets.
 - The abstract carries no antenna figures for the pins. The chip's router
   cannot see the block's share of an antenna on a net that crosses the edge.
 - No timing model is written for the shift mode.
-- 2,316 hold buffers remain in the layout, 961 of them on port paths and 744 on
-  SRAM inputs (run record hold-01).
+- 1,717 hold buffers remain in the layout, 1,041 of them on port paths and 404 on
+  SRAM inputs (run record route-14).

@@ -128,7 +128,7 @@ The test command is `make test` (what CI runs through `.ci/run`). It runs the
 sign-off command on the lock, the design description, the testbench, coverage and the
 mutants, the flow through detailed placement with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on
-the placed DEF, and the floorplan and scan check. It took 14 minutes on 15 cores
+the placed DEF, and the floorplan and scan check. It took 13 minutes on 15 cores
 from a clean checkout with an empty HOME.
 
 `make signoff` rebuilds every stage from an empty build folder to GDS, the ECO

@@ -40,7 +40,9 @@ signoff-06,2026-12-21,c785ce9,sign-off of route-12 with --record (SIGNOFF PASS),
 eco-01,2026-12-21,c785ce9,ECO stage on a copy of route-12 with a planted setup miss (-10.1 ps; repaired to +7.1 ps in the stage's own view),7.1,0.0,2.0,,0,,
 signoff-07,2026-12-21,13ed2c9,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 0 of 9 steps failed),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
 signoff-08,2026-12-21,200b460,make signoff SIGNOFF_FLAGS=--release from a clean checkout of the release (SIGNOFF PASS; 0 of 9 steps failed),32.6,0.0,5.2,5 (0 short of tracks),0,20416,81630
-route-13,2026-12-22,343ed53,GDS (a clock gate per SRAM at its clock pin, fed two levels above the nearest ungated leaf; ECO stage found nothing),35.9,0.0,2.8,1 (0 short of tracks),0,20322,81205
+route-13,2026-12-22,343ed53,GDS (a clock gate per SRAM at its clock pin; fed two levels above the nearest ungated leaf; ECO stage found nothing),35.9,0.0,2.8,1 (0 short of tracks),0,20322,81205
 signoff-09,2026-12-22,343ed53,sign-off of route-13 with --record (SIGNOFF PASS),35.9,0.0,2.8,1 (0 short of tracks),0,20322,81205
 route-14,2026-12-22,bd5ee54,GDS (route-13 with release 1.0's pins; ECO stage repaired 3 hold ends at FF in its view),28.8,0.0,6.1,4 (0 short of tracks),0,20371,81299
 signoff-11,2026-12-22,bd5ee54,sign-off of route-14 with --record (SIGNOFF PASS),28.8,0.0,6.1,4 (0 short of tracks),0,20371,81299
+signoff-10,2026-12-22,efabd5a,make signoff SIGNOFF_FLAGS=--release from a clean checkout of route-13 (stopped during sign-off when its moved pins were found; no verdict),,,,,,,
+signoff-12,2026-12-22,e9dce7e,make signoff SIGNOFF_FLAGS=--release from a clean checkout of the release (SIGNOFF PASS; 0 of 11 steps failed),28.8,0.0,6.1,4 (0 short of tracks),0,20371,81299

@@ -63,8 +63,7 @@ clean checkout of commit e9dce7e (signoff-12) gave SIGNOFF PASS with nothing ope
 and all ten of the project's steps passed: the clock, transition and idle-power
 reports, the layout checks, the scan shift simulation, the four-state run after
 reset, the hold classes, the mutant proofs, the SRAM read check and the pins
-check.
-signoff/pending is empty.
+check. signoff/pending is empty.
 
 Closed:
 

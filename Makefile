@@ -235,7 +235,7 @@ eco-compare:
 	  { echo "$(ECO_COMPARE_DEF) is not the DEF that $(ECO_SIGNOFF_DIR) read"; exit 1; }
 	rm -rf $(ECO_COMPARE) && mkdir -p $(ECO_COMPARE_REPORTS)
 	$(FLOW) WORK_HOME=$(abspath $(ECO_COMPARE)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_views \
-	  ECO_VIEWS_DEF=$(abspath $(ECO_COMPARE_DEF))
+	  ECO_VIEWS_DEF=$(abspath $(ECO_COMPARE_DEF)) VQE_CLOCK_REFERENCE=$(CURDIR)/$(CLOCK_REFERENCE)
 	grep -v '^#' $(ECO_COMPARE_REPORTS)/eco.txt
 	tclsh scripts/eco_compare.tcl $(ECO_COMPARE_REPORTS) compare $(ECO_SIGNOFF_DIR) | tee $(ECO_COMPARE)/compare.txt
 
@@ -474,6 +474,8 @@ SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-check
 
 .PHONY: signoff signoff-full
 signoff-full:
+	@sum=$$(sha256sum < $(HANDOFF_LAYOUT_DEF) | cut -d ' ' -f 1) && grep -qx "set ::vqe_clock_layout $$sum" $(CLOCK_REFERENCE) || \
+	  { echo "$(CLOCK_REFERENCE) was not fixed from $(HANDOFF_LAYOUT_DEF): run make clock-reference"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:

@@ -60,59 +60,92 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# PORT REFERENCE
+# Port budgets count from the mean clock arrival at the registers. While the flow builds the layout,
+# sign-off's helper names the register nearest that mean. Many registers lie within a fraction of a ps
+# of it, so each session on the routed layout would pick its own. Once routed, the mean early and late
+# arrivals at each corner are therefore fixed in a generated file (VQE_CLOCK_REFERENCE), and sign-off
+# and the hand-off read the same numbers from it. An input delay is then the budget plus the late
+# arrival for setup and plus the early arrival for hold, an output delay the budget less the early
+# arrival for setup and less the late arrival for hold.
+set ::vqe_clock_reference {}
+array unset ::vqe_outside
+set ::vqe_corner_role $corner_role
+if {[info exists ::clock_tree_built] && $::clock_tree_built &&
+    [info exists ::env(VQE_CLOCK_REFERENCE)] && $::env(VQE_CLOCK_REFERENCE) ne ""} {
+    if {![info exists ::env(SIGNOFF_ROLE)] || $::env(SIGNOFF_ROLE) eq ""} {
+        error "the fixed clock reference needs one corner, named in SIGNOFF_ROLE"
+    }
+    source $::env(VQE_CLOCK_REFERENCE)
+}
+
+proc port_budget {direction side clock budget} {
+    if {![dict size $::vqe_clock_reference]} {
+        if {![info exists ::vqe_outside($clock)]} {
+            set ::vqe_outside($clock) [at_mean_arrival $clock]
+        }
+        return [list {*}$::vqe_outside($clock) $side $budget]
+    }
+    lassign [dict get $::vqe_clock_reference $::vqe_corner_role $clock] early late
+    if {$direction eq "input"} {
+        set delay [expr {$budget + ($side eq "-max" ? $late : $early)}]
+    } else {
+        set delay [expr {$budget - ($side eq "-max" ? $early : $late)}]
+    }
+    return [list -clock $clock $side [format %.3f $delay]]
+}
+
 # CORE_CLK INTERFACES
-set core_outside [at_mean_arrival core_clk]
 
 # window fill
 set window_inputs [get_ports {win_tdata* win_tvalid win_tlast win_tuser*}]
-set_input_delay {*}$core_outside -max 500 $window_inputs
-set_input_delay {*}$core_outside -min 0 $window_inputs
-set_output_delay {*}$core_outside -max 500 [get_ports win_tready]
-set_output_delay {*}$core_outside -min 0 [get_ports win_tready]
+set_input_delay {*}[port_budget input -max core_clk 500] $window_inputs
+set_input_delay {*}[port_budget input -min core_clk 0] $window_inputs
+set_output_delay {*}[port_budget output -max core_clk 500] [get_ports win_tready]
+set_output_delay {*}[port_budget output -min core_clk 0] [get_ports win_tready]
 
 # current blocks
 set block_inputs [get_ports {cur_tdata* cur_tvalid cur_tlast cur_tuser*}]
-set_input_delay {*}$core_outside -max 365 $block_inputs
-set_input_delay {*}$core_outside -min 0 $block_inputs
-set_output_delay {*}$core_outside -max 365 [get_ports cur_tready]
-set_output_delay {*}$core_outside -min 0 [get_ports cur_tready]
+set_input_delay {*}[port_budget input -max core_clk 365] $block_inputs
+set_input_delay {*}[port_budget input -min core_clk 0] $block_inputs
+set_output_delay {*}[port_budget output -max core_clk 365] [get_ports cur_tready]
+set_output_delay {*}[port_budget output -min core_clk 0] [get_ports cur_tready]
 
 # block records
 set record_outputs [get_ports {rec_tdata* rec_tvalid rec_tlast rec_tuser*}]
-set_output_delay {*}$core_outside -max 365 $record_outputs
-set_output_delay {*}$core_outside -min 0 $record_outputs
-set_input_delay {*}$core_outside -max 365 [get_ports rec_tready]
-set_input_delay {*}$core_outside -min 0 [get_ports rec_tready]
+set_output_delay {*}[port_budget output -max core_clk 365] $record_outputs
+set_output_delay {*}[port_budget output -min core_clk 0] $record_outputs
+set_input_delay {*}[port_budget input -max core_clk 365] [get_ports rec_tready]
+set_input_delay {*}[port_budget input -min core_clk 0] [get_ports rec_tready]
 
 # scan ports, timed against core_clk for every chain because the two clocks are synchronous
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_outside -max 365 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 365 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_input_delay {*}[port_budget input -max core_clk 365] $scan_inputs
+set_input_delay {*}[port_budget input -min core_clk 0] $scan_inputs
+set_output_delay {*}[port_budget output -max core_clk 365] [get_ports scan_out*]
+set_output_delay {*}[port_budget output -min core_clk 0] [get_ports scan_out*]
 
 # scan enable
 # The case analysis above holds scan_en in sign-off. The flow leaves it free, so that its buffer
 # tree is repaired, and it then gets the scan inputs' budget.
-set_input_delay {*}$core_outside -max 365 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}[port_budget input -max core_clk 365] [get_ports scan_en]
+set_input_delay {*}[port_budget input -min core_clk 0] [get_ports scan_en]
 
 # CTRL_CLK INTERFACES
-set ctrl_outside [at_mean_arrival ctrl_clk]
 
 # registers
 set register_inputs [get_ports {axil_awaddr* axil_awprot* axil_awvalid axil_wdata* axil_wstrb* axil_wvalid
     axil_bready axil_araddr* axil_arprot* axil_arvalid axil_rready}]
 set register_outputs [get_ports {axil_awready axil_wready axil_bresp* axil_bvalid axil_arready
     axil_rdata* axil_rresp* axil_rvalid}]
-set_input_delay {*}$ctrl_outside -max 900 $register_inputs
-set_input_delay {*}$ctrl_outside -min 0 $register_inputs
-set_output_delay {*}$ctrl_outside -max 900 $register_outputs
-set_output_delay {*}$ctrl_outside -min 0 $register_outputs
+set_input_delay {*}[port_budget input -max ctrl_clk 900] $register_inputs
+set_input_delay {*}[port_budget input -min ctrl_clk 0] $register_inputs
+set_output_delay {*}[port_budget output -max ctrl_clk 900] $register_outputs
+set_output_delay {*}[port_budget output -min ctrl_clk 0] $register_outputs
 
 # interrupt
-set_output_delay {*}$ctrl_outside -max 900 [get_ports irq]
-set_output_delay {*}$ctrl_outside -min 0 [get_ports irq]
+set_output_delay {*}[port_budget output -max ctrl_clk 900] [get_ports irq]
+set_output_delay {*}[port_budget output -min ctrl_clk 0] [get_ports irq]
 
 # RESETS
 # Each reset pin is asynchronous and is sampled as data by a two-flop synchronizer in its own domain.

@@ -19,8 +19,8 @@ proc finish {} {
 }
 
 # The same design is timed twice, in two sessions. The first reads the mode's own
-# SDC as sign-off does, with its helper and reference pins, and writes what it sees
-# to HANDOFF_REFERENCE. The second reads the resolved SDC and compares.
+# SDC as sign-off does, with the fixed clock reference, and writes what it sees to
+# HANDOFF_REFERENCE. The second reads the hand-off SDC and compares.
 set signed_off [expr {![file exists $reference]}]
 
 # TEXT
@@ -68,6 +68,7 @@ proc worst_slack {side args} {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set ::worst_start [get_full_name [get_property $path startpoint]]
     }
   }
   return $worst
@@ -77,28 +78,32 @@ set unclean [with_output_to_variable report {
 }]
 set found [dict create]
 dict set found check_setup [lsearch -all -inline -not -regexp [split $report "\n"] {^\s*$}]
-dict set found setup [worst_slack max]
-dict set found hold [worst_slack min]
-dict set found "input setup" [worst_slack max -from [all_inputs]]
-dict set found "input hold" [worst_slack min -from [all_inputs]]
-dict set found "output setup" [worst_slack max -to [all_outputs]]
-dict set found "output hold" [worst_slack min -to [all_outputs]]
+set start [dict create]
+foreach {name side ends} {setup max {} hold min {} "input setup" max from "input hold" min from
+                          "output setup" max to "output hold" min to} {
+  set ::worst_start ""
+  if {$ends eq ""} {
+    dict set found $name [worst_slack $side]
+  } else {
+    dict set found $name [worst_slack $side -$ends [expr {$ends eq "from" ? [all_inputs] : [all_outputs]}]]
+  }
+  dict set start $name $::worst_start
+}
 
 if {$signed_off} {
   set channel [open $reference w]
   puts $channel $found
   close $channel
-  puts "INFO reference: [file tail $sdc] at $corner with the helper, [llength [dict get $found check_setup]] check_setup lines"
+  puts "INFO reference: [file tail $sdc] at $corner as signed off, [llength [dict get $found check_setup]] check_setup lines"
   exit 0
 }
 verdict 1 "read: [file tail $sdc] in plain OpenSTA"
 
 # COMPARISON
-# check_setup must say the same, and inputs must time the same. Outputs may be
-# tighter by up to the largest early-to-late spread at a reference pin, since the
-# signed-off constraints credit an output path with the clock path that it shares
-# with the pin, and never looser. Only port delays differ between the two files, so
-# the worst path over the whole design follows the output rule too.
+# check_setup must say the same, and every group must time the same within the
+# tolerance. A hand-off SDC whose header names reference pins may read outputs
+# tighter by up to the largest early-to-late spread at those pins, since sign-off
+# credits an output path with the clock path that it shares with the pin.
 set channel [open $reference]
 set before [read $channel]
 close $channel
@@ -113,6 +118,7 @@ verdict [expr {$lines eq [dict get $before check_setup]}] \
   "check_setup: [llength $lines] lines, [llength [dict get $before check_setup]] with the helper [lrange $lines 0 1]"
 foreach name {setup hold "input setup" "input hold" "output setup" "output hold"} {
   set slack [dict get $found $name]
+  puts "INFO $name: worst path from [dict get $start $name]"
   set signed [dict get $before $name]
   set lowest [expr {[string match input* $name] ? -$tolerance : -$spread - $tolerance}]
   if {![string is double -strict $slack] || ![string is double -strict $signed]} {
@@ -121,7 +127,7 @@ foreach name {setup hold "input setup" "input hold" "output setup" "output hold"
   }
   set change [expr {$slack - $signed}]
   verdict [expr {$change <= $tolerance && $change >= $lowest}] \
-    [format "%s: worst slack %.1f ps, %.1f ps with the helper (%+.1f, allowed %.1f to %+.1f)" \
+    [format "%s: worst slack %.1f ps, %.1f ps as signed off (%+.1f, allowed %.1f to %+.1f)" \
        $name $slack $signed $change $lowest $tolerance]
 }
 finish

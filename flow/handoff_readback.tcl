@@ -150,16 +150,14 @@ foreach clock {core_clk ctrl_clk} {
 set chip [port_slacks]
 print_slacks "model $corner, chip registers at the mean arrival (core_clk [dict get $mean core_clk] ps, ctrl_clk [dict get $mean ctrl_clk] ps)" $chip
 
-# The same top with the chip's registers where the flat session puts them, at the block's own
-# reference pins. An input delay counts from the late arrival there for setup and from the early
-# arrival for hold. An output delay with a reference pin counts from the same side as its launch,
-# the late arrival for setup and the early one for hold, so the two are swapped for outputs. Only
-# the model then differs from the flat session.
+# The same top with the chip's registers where the flat session puts them, at the block's fixed
+# clock reference: the late arrival for the setup of an input and the hold of an output, the
+# early arrival for the other two. Only the model then differs from the flat session.
 set channel [open $::env(READBACK_RESOLVED_SDC)]
 set resolved [read $channel]
 close $channel
 set arrivals [dict create]
-foreach {- clock early late} [regexp -all -inline -line {^# (\S+) arrival (\S+) ps early, (\S+) ps late at } $resolved] {
+foreach {- clock early late} [regexp -all -inline -line {^# (\S+) arrival (\S+) ps early, (\S+) ps late, } $resolved] {
   dict set arrivals $clock [list $early $late]
 }
 foreach clock {core_clk ctrl_clk} {
@@ -168,25 +166,18 @@ foreach clock {core_clk ctrl_clk} {
     finish
   }
 }
-set reference [dict create]
-foreach {direction min_side max_side} {input 0 1 output 1 0} {
-  foreach clock {core_clk ctrl_clk} {
-    set times [dict get $arrivals $clock]
-    set_clock_latency -min [lindex $times $min_side] [get_clocks chip_$clock]
-    set_clock_latency -max [lindex $times $max_side] [get_clocks chip_$clock]
-  }
-  dict for {key value} [port_slacks] {
-    if {[lindex $key 1] eq $direction} {
-      dict set reference $key $value
-    }
-  }
+foreach clock {core_clk ctrl_clk} {
+  lassign [dict get $arrivals $clock] early late
+  set_clock_latency -min $early [get_clocks chip_$clock]
+  set_clock_latency -max $late [get_clocks chip_$clock]
 }
-print_slacks "model $corner, chip registers at the reference pins ([join [lmap {clock times} $arrivals { format "%s %s ps early, %s ps late" $clock {*}$times }] {, }])" $reference
+set reference [port_slacks]
+print_slacks "model $corner, chip registers at the clock reference ([join [lmap {clock times} $arrivals { format "%s %s ps early, %s ps late" $clock {*}$times }] {, }])" $reference
 
 # COMPARISON
 # check_setup must say what it says on the flat netlist, except that the model has no arc to an
 # output that is constant in this mode, so such an output is unconstrained there. Every port slack at the chip-side
-# budgets must be positive, and at the reference pins the model must time every interface
+# budgets must be positive, and at the clock reference the model must time every interface
 # no more than the tolerance looser than the flat session, and no more than the allowed
 # pessimism tighter: at SS the chip's single cell derate on the model's delay arcs takes the
 # net delays inside them at the cells' 1.092, where the flat session takes 1.05.
@@ -205,12 +196,22 @@ proc setup_items {lines} {
   }
   return $items
 }
-set expected [lsort [concat [setup_items [dict get $flat check_setup]] [dict get $flat constant]]]
+# The spare flops have their clock pins tied, so the flat netlist reports them as
+# unclocked. They are inside the block and the model cannot show them. They are left
+# out only when they are all that the warning counts.
+set flat_items [setup_items [dict get $flat check_setup]]
+set spares [lsearch -all -inline -regexp $flat_items {^spare_\S+/CLK$}]
+set unclocked [lsearch -inline -regexp $flat_items {^Warning: There are \d+ unclocked register/latch pins\.$}]
+if {$unclocked ne "" && [regexp {\d+} $unclocked count] && $count == [llength $spares]} {
+  set flat_items [lsearch -all -inline -not -regexp $flat_items {^spare_\S+/CLK$|unclocked register/latch pins}]
+  puts "INFO check_setup: [llength $spares] unclocked spare flops of the flat netlist left out"
+}
+set expected [lsort [concat $flat_items [dict get $flat constant]]]
 set items [lsort [setup_items $unclean]]
 verdict [expr {$items eq $expected}] \
   "check_setup: [llength $items] items, [llength $expected] expected from the flat netlist\
    ([llength [dict get $flat constant]] constant outputs) [lrange $items 0 2]"
-puts "INFO slack in ps: flat, model with the chip at the mean, model with the chip at the reference pins"
+puts "INFO slack in ps: flat, model with the chip at the mean, model with the chip at the clock reference"
 foreach key [dict keys $flat_slacks] {
   if {![dict exists $chip $key]} {
     verdict 0 "$key: in the flat session only"

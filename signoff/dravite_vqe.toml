@@ -31,10 +31,12 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { VQE_CLOCK_REFERENCE = "constraints/clock_reference.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { VQE_CLOCK_REFERENCE = "constraints/clock_reference.tcl" }
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The scan flops' shift-input checks stay active with scan_en held low, so scan_in is timed in

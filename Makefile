@@ -470,7 +470,7 @@ SIGNOFF_FULL_DIR := build/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
 SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
-  hold-classes mutant-proofs sram-read-check pins-check eco-compare
+  hold-classes mutant-proofs sram-read-check pins-check eco-compare uhd-frame
 
 .PHONY: signoff signoff-full
 signoff-full:
@@ -550,3 +550,9 @@ include flow/handoff.mk
 
 # METAL-ONLY CHANGE
 include tests/metal_eco/metal_eco.mk
+
+# UHD FRAME
+include tests/uhd/uhd.mk
+
+# CONTROL AND RATE POINTS
+include tests/function/function.mk

@@ -8,7 +8,9 @@ review of the first signed-off layout (route-11), rows GR-1 to GR-11 the
 findings of the review of the SRAM clock gates of release 1.1, read against the
 plan, the interface and the RTL before any layout was built, and rows ER-1 to
 ER-15 the findings of the review of the plan's ECO readiness for release 1.2.
-Every fix is in Dravite-VQE plan and Dravite-VQE interface as they stand. The
+Row FR-1 is a finding of the review of the function of release 1.2 against the
+interface, and it is open. Every other fix is in Dravite-VQE plan and
+Dravite-VQE interface as they stand. The
 runs named in rows DR-1 to GR-11 have been run on release 1.1, and those in the
 ER rows on the layouts that their run records name. Where a row says open,
 nothing covers that part yet.
@@ -442,3 +444,26 @@ nothing covers that part yet.
        every cell serves the function, with the reason.
      - none (sign-off's antenna check is not applicable on ASAP7, run record
        spares-01)
+   * - FR-1
+     - ENABLE cleared by a write that takes effect at the control edge ending a
+       block's start cycle (the cycle in which the scheduler's start condition
+       is true). The scheduler still sees ENABLE set in that cycle, so the
+       block starts after the clear, runs both searches, and both input streams
+       go on handshaking until its last search cycle. Dravite-VQE interface,
+       section Enable allows no handshake from the second core edge after the
+       clear. A control reset that clears ENABLE at that edge does the same.
+       The edge is reached at 17, 18 and 24 lanes, whenever a start cycle ends
+       on a control edge, which depends on the stream phase.
+     - medium
+     - Open. The start condition must see ENABLE as it will be after the
+       next control edge: ENABLE AND (D OR NOT G), with D the D input of the
+       ENABLE flop and G the enable of the register bank's clock gate (commit
+       or control reset), in place of ENABLE at the start condition only, so
+       that RUNNING and the stream readies keep their timing. As a metal-only
+       change that is two ``INVx2`` and two ``NAND2x1`` of cluster
+       ``spare_2_10``, 4.4 to 5.6 um from the ENABLE flop in route-16, with
+       the start condition's input moved to the new net. The RTL is
+       unchanged.
+     - ``make function-points`` (fails at 17, 18 and 24 lanes, by a write and
+       by a control reset), ``make function-points-test`` (the start gated as
+       in the fix passes), run record function-points

@@ -44,7 +44,7 @@ the layout that it was written from. None of them is committed.
      - parasitics for each timing corner
    * - ``dravite_vqe_func_SS.sdc`` and the other five
      - constraints for each mode (``func``, ``shift``) and corner, with every
-       port delay resolved to a number
+       port delay counted from the fixed clock reference
    * - ``dravite_vqe_scan_chains.txt``
      - every chain in shift order, one scan flop a line
    * - ``dravite_vqe_clocks.txt``
@@ -60,7 +60,7 @@ the layout that it was written from. None of them is committed.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction under each corner's name. The timing models were written one corner
-a session, from the resolved functional SDC without its ``set_driving_cell``
+a session, from the functional SDC without its ``set_driving_cell``
 lines, so that no arc counts a port driver. In them, two inputs of a gate on one
 net are timed one at a time, as flat timing and sign-off time them. The SDC files
 need neither a register pin nor sign-off's helper (section Port budgets).
@@ -268,9 +268,7 @@ Port budgets
 ------------
 
 The budgets below are the external delays as signed off, counted from the mean
-clock arrival at the port registers. Minimum delays are 0 ps. In the sign-off
-constraints each delay names the register nearest that mean as its reference
-pin.
+clock arrival at the block's registers. Minimum delays are 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +296,21 @@ pin.
      - one period of the pin's own clock (``set_max_delay``), no hold
      - as ``func``
 
-The resolved SDC files replace each reference pin by the clock's arrival at
-that pin, early or late as the check sees it: an input delay is the budget plus
-the late arrival for setup and plus the early arrival for hold, and an output
-delay is the budget less the early arrival for setup and less the late arrival
-for hold. Input paths then time exactly as signed off. Sign-off times an output
-from the late arrival at its reference pin for setup and from the early arrival
-for hold, so with the resolved numbers the output paths come out tighter than
-signed off by up to the early-to-late spread at the pin, never looser.
+The mean arrival is fixed once from the routed layout and committed with the
+constraints (``constraints/clock_reference.tcl``, written by ``make
+clock-reference``). It holds the mean early and the mean late arrival over the
+rising-edge registers of each clock at each corner, without the SRAMs and the
+clock gates. An input delay is the budget plus the late arrival for setup and
+plus the early arrival for hold, and an output delay is the budget less the
+early arrival for setup and less the late arrival for hold. Sign-off, the
+hand-off sessions and the chip's timer therefore read the same numbers, and the
+hand-off SDC files are the mode SDCs with those numbers written in. While the
+flow builds a layout, the same SDC lets sign-off's helper name the register
+nearest the mean instead, since no routed layout exists yet. The hand-off
+checks that the committed file is that of the layout it hands off, and stops
+otherwise.
 
-.. list-table:: Clock arrival at the reference pins, hand-off views of route-14
+.. list-table:: Fixed clock reference of route-16, mean over the registers
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -317,29 +320,27 @@ signed off by up to the early-to-late spread at the pin, never looser.
      - ``ctrl_clk`` early (ps)
      - ``ctrl_clk`` late (ps)
    * - SS aged
-     - 204.7
-     - 245.2
-     - 221.2
-     - 262.3
+     - 210.394
+     - 251.884
+     - 226.461
+     - 267.836
    * - TT
-     - 157.4
-     - 181.3
-     - 171.4
-     - 195.1
+     - 161.964
+     - 186.614
+     - 175.417
+     - 199.251
    * - FF
-     - 131.6
-     - 150.7
-     - 144.0
-     - 162.3
+     - 135.553
+     - 155.517
+     - 146.976
+     - 166.446
 
-``make handoff`` checks the functional SDC at SS and FF and the shift SDC at SS
-in plain OpenSTA, against the signed-off SDC read with its helper on the same
-netlist and SPEF. check_setup must report the same and the input paths must
-agree within 0.5 ps. The output paths, and with them the worst path of the
-design, may be tighter by up to the spread but never looser. On route-14 at SS
-the resolved file gave 110.6 ps of output setup slack and 51.9 ps of output hold
-slack, against 150.9 and 92.0 ps with the reference pins, and the input paths
-agreed within 0.4 ps (hand-off views of route-14).
+``make handoff`` times the functional SDC at SS and FF and the shift SDC at SS
+in plain OpenSTA, against the mode SDC read as sign-off reads it on the same
+netlist and SPEF. check_setup must report the same, and the worst setup and
+hold slack of the design, of the inputs and of the outputs must agree within
+0.5 ps. Each check fails on a copy of the SDC with a reference pin in it and on
+a copy with one port's minimum delay 1 ps lower.
 
 
 Resets
@@ -640,6 +641,61 @@ wider derate.
      - +6.1
 
 
+Throughput
+----------
+
+The sustained rate depends on the frame width. Every block row starts with two
+strips of each frame type, and no search runs while they are filled, so a row
+start adds about 50 cycles to the pass table's figure (Dravite-VQE plan, section
+Throughput). A narrow frame pays that once for a few blocks.
+
+We measured the rate with both input streams always valid and ``rec_tready``
+always high, as the workload run of the testbench does: the spacing of the first
+valid cycles of the first and last block records, divided by the number of
+blocks less one and rounded up. Each run takes two frames back to back, except
+the UHD-wide one. The figures come from ``make function-points`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - ``LANES``
+     - Frame (blocks)
+     - Blocks measured
+     - Cycles per block
+     - Limit of 640
+   * - 18
+     - 1 x 60
+     - 120
+     - 642
+     - missed
+   * - 18
+     - 2 x 30
+     - 120
+     - 618
+     - met
+   * - 18
+     - 240 x 1
+     - 240
+     - 593
+     - met
+   * - 17
+     - 1 x 60
+     - 120
+     - 610
+     - met
+   * - 24
+     - 1 x 60
+     - 120
+     - 514
+     - met
+
+At the built 18 lanes the limit holds for frames two or more blocks wide, and a
+frame one block wide misses it by 2 cycles. At 17 and 24 lanes it holds for
+every width. The run's target checks that the narrowest width meets the limit
+and that the width below it misses, so a change of the rate shows as a failure.
+
+
 ECO readiness
 -------------
 
@@ -669,11 +725,19 @@ Known limits
 
 - The SRAMs have typical views only. Power, drop and every path through an SRAM
   are estimates at every corner.
+- At 18 lanes a frame one block wide runs at 642 cycles per block, above the
+  limit of 640 (section Throughput).
+- ENABLE cleared by a write or a control reset that takes effect at the edge
+  ending a block's start cycle does not stop that block. It runs both searches
+  and both input streams keep handshaking until its last search cycle, which
+  Dravite-VQE interface, section Enable does not allow. Software that clears
+  ENABLE must therefore expect one more block, and the streams to run until it
+  has passed its last search cycle.
 - Hold at FF has 6.1 ps to spare inside the block, on the path from
   ``cur_tdata[1]`` into the current-block input register. Flat timing at the
   chip can read hold a few ps worse than the block alone, so the chip should
   time the block flat at FF with the netlist and SPEF.
-- The timing models and the resolved SDC files are written from the router's
+- The timing models and the clock reference are written from the router's
   own extraction. Sign-off extracts again with its own tool, and the two differ
   by a few ps on the worst paths: the router's own timing read 22.4 ps of setup
   slack at SS on route-14, where sign-off read 28.8 ps (signoff-11).
@@ -686,9 +750,10 @@ Known limits
   path at SS), and the block still meets hold with at least 8.6 ps at FF on every
   endpoint that this changes (run record handoff-03). A chip timer that models
   inputs switching together should time the block flat.
-- Output port delays in the resolved SDC files are pessimistic by up to the
-  early-to-late clock spread at the reference pin, as described under Port
-  budgets.
+- Output port delays count from the mean early arrival for setup and the mean
+  late arrival for hold, with no credit for clock path shared with the launching
+  register. Up to release 1.2 sign-off took that credit against a reference pin,
+  and output slack now reads about 40 ps lower at SS (section Port budgets).
 - The abstract carries no antenna figures for the pins. The chip's router
   cannot see the block's share of an antenna on a net that crosses the edge.
 - No timing model is written for the shift mode.

@@ -671,6 +671,17 @@ Requests that meet
   before the write. A read whose AR handshake completes in or after the cycle in
   which ``axil_bvalid`` rises returns the new value. Between these the order is
   free.
+- A write of START or ENABLE and a read of STATUS.RUNNING: the write takes
+  effect at the edge at which ``axil_bvalid`` rises, and RUNNING follows it two
+  core cycles later for START and one core cycle later for a write that sets or
+  clears ENABLE. A read whose AR handshake completes at the next control edge
+  therefore returns the new RUNNING after ENABLE but the old one after START.
+  From the second control edge after ``axil_bvalid`` rises, a read returns the
+  new value after either write. With ``axil_bready`` already high the B
+  handshake completes at that next control edge, so a read issued after the B
+  handshake always sees the new RUNNING, while a read whose AR handshake
+  completes at the same edge as the B handshake of a START can still return
+  RUNNING 0.
 - A W1C write and a new event on the same STATUS bit at the same edge: the
   event wins and the bit stays set.
 - START while the core is started, running or not: no effect.

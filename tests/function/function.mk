@@ -1,0 +1,121 @@
+# DIRECTED RUNS OF THE CONTROL AND RATE POINTS
+# tb/vqe_directed_tb.sv reaches inside the design to classify its trials, so it stays
+# out of the sign-off bench. Each run writes one log under build/function_points/ and
+# prints one verdict line. A run whose summary line is missing counts as FAIL.
+FUNCTION_DIR := build/function_points
+FUNCTION_BENCH := tb/vqe_directed_tb.sv
+FUNCTION_LIMIT := 640
+
+# Narrowest frame width, in blocks, that meets the rate limit at each lane count
+# (Dravite-VQE integration notes, section Throughput).
+FUNCTION_NARROWEST_17 := 1
+FUNCTION_NARROWEST_18 := 2
+FUNCTION_NARROWEST_24 := 1
+
+# $(call directed_run,LOG NAME,LANES,PLUSARGS AND DEFINES)
+directed_run = $(call simulate,+define+VQE_LANES=$(2) -I rtl -I tb $(RTL_FILES) tb/models/*.sv $(FUNCTION_BENCH) \
+  --top vqe_directed_tb --seed 1 $(3) +period_ns=0.9091) > $(FUNCTION_DIR)/$(1).log 2>&1
+
+# ENABLE CLEARED AT A BLOCK START
+# Every control edge over two block periods is made the edge at which ENABLE clears,
+# in two stream phases. A block that starts, or a handshake that completes, after the
+# clear takes effect is a miss of Dravite-VQE interface, section Enable.
+# $(call enable_edge_run,LANES,write|reset,EXTRA DEFINES,LOG NAME)
+define enable_edge_run
+	@$(call directed_run,$(4),$(1),+test=enable_edge +clear=$(2) $(3)); \
+	summary=$$(grep -m 1 '^ENABLE EDGE SUMMARY' $(FUNCTION_DIR)/$(4).log | sed 's/^ENABLE EDGE SUMMARY //'); \
+	if [ -z "$$summary" ]; then echo "FAIL enable-edge LANES=$(1) $(2): no summary ($(FUNCTION_DIR)/$(4).log)"; \
+	elif grep -q '^RUN PASS' $(FUNCTION_DIR)/$(4).log; then echo "PASS enable-edge $$summary"; \
+	else echo "FAIL enable-edge $$summary ($(FUNCTION_DIR)/$(4).log)"; \
+	  grep -m 2 '^ENABLE EDGE VIOLATION' $(FUNCTION_DIR)/$(4).log | sed 's/^/  /'; fi
+endef
+
+# STATUS.RUNNING AFTER START AND ENABLE
+define running_run
+	@$(call directed_run,$(3),$(1),+test=running $(2)); \
+	log=$(FUNCTION_DIR)/$(3).log; \
+	if grep -q '^RUN PASS' $$log && [ "$$(grep -c '^RUNNING .*new value from' $$log)" -eq 3 ]; \
+	then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict running LANES=$(1): $$(awk '/^RUNNING .*: changes/ {sub(/^RUNNING /, ""); sub(/: changes /, " "); \
+	  split($$0, word, " core"); k = split(word[1], part, " "); cycles[++n] = part[k]; \
+	  sub(/ [0-9-]+$$/, "", word[1]); label[n] = word[1]} /^RUNNING .*new value from/ {first[++m] = $$NF} \
+	  END {for (i = 1; i <= n; i++) printf "%s%s %s core cycle%s, read from +%s control edges", (i > 1 ? "; " : ""), \
+	  label[i], cycles[i], (cycles[i] == 1 ? "" : "s"), first[i]}' $$log)$$([ $$verdict = FAIL ] && echo " ($$log)")"
+endef
+
+# SUSTAINED RATE BY FRAME WIDTH
+# $(call rate_run,LANES,WIDTH,MORE PLUSARGS): prints the figure as an INFO line.
+define rate_run
+	@$(call directed_run,rate_lanes$(1)_width$(2),$(1),+test=rate +width=$(2) +limit=$(FUNCTION_LIMIT) $(3)); \
+	figure=$$(grep -m 1 '^FIGURE cycles_per_block' $(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log | cut -d ' ' -f 3); \
+	if [ -z "$$figure" ] || ! grep -q '^RUN PASS' $(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log; then \
+	  echo "FAIL rate LANES=$(1) width $(2): no figure ($(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log)"; \
+	else echo "INFO rate LANES=$(1) width $(2): $$figure cycles per block ($$(grep -m 1 '^RATE width' \
+	  $(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log | sed -E 's/^RATE width [0-9]+ height ([0-9]+) frames ([0-9]+): ([0-9]+) blocks.*/height \1, frames \2, \3 blocks/'))"; fi
+endef
+
+# The narrowest width must meet the limit and the width below it, where there is
+# one, must miss it.
+define rate_verdict
+	@narrow=$(FUNCTION_NARROWEST_$(1)); \
+	at=$$(grep -m 1 '^FIGURE cycles_per_block' $(FUNCTION_DIR)/rate_lanes$(1)_width$$narrow.log 2>/dev/null | cut -d ' ' -f 3); \
+	below=$$( [ $$narrow -gt 1 ] && grep -m 1 '^FIGURE cycles_per_block' \
+	  $(FUNCTION_DIR)/rate_lanes$(1)_width$$((narrow - 1)).log 2>/dev/null | cut -d ' ' -f 3); \
+	if [ -n "$$at" ] && [ $$at -le $(FUNCTION_LIMIT) ] && { [ $$narrow -eq 1 ] || { [ -n "$$below" ] && [ $$below -gt $(FUNCTION_LIMIT) ]; }; }; \
+	then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict rate LANES=$(1): narrowest width $$narrow at $${at:-none} cycles per block$$( [ $$narrow -gt 1 ] && \
+	  echo ", width $$((narrow - 1)) at $${below:-none}"), limit $(FUNCTION_LIMIT)"
+endef
+
+# The verdict lines of a target's log, and its exit: non-zero on any FAIL line.
+define function_close
+	@echo "$(1) took $$(( $$(date +%s) - $$(cat $(FUNCTION_DIR)/$(1).start) )) s"
+	@! grep -q '^FAIL' $(FUNCTION_DIR)/$(1).lines
+endef
+
+.PHONY: function-points function-points-test
+function-points:
+	rm -f $(FUNCTION_DIR)/*.log && mkdir -p $(FUNCTION_DIR) && date +%s > $(FUNCTION_DIR)/function-points.start
+	@{ \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) function-points-runs; \
+	} | tee $(FUNCTION_DIR)/function-points.lines
+	$(call function_close,function-points)
+
+.PHONY: function-points-runs
+function-points-runs:
+	$(call enable_edge_run,17,write,,enable_edge_lanes17)
+	$(call enable_edge_run,18,write,,enable_edge_lanes18)
+	$(call enable_edge_run,24,write,,enable_edge_lanes24)
+	$(call enable_edge_run,18,reset,,enable_reset_lanes18)
+	$(call running_run,17,,running_lanes17)
+	$(call running_run,18,,running_lanes18)
+	$(call running_run,24,,running_lanes24)
+	$(call rate_run,18,1,)
+	$(call rate_run,18,2,)
+	$(call rate_run,18,240,+height=1 +frames=1)
+	$(call rate_run,17,1,)
+	$(call rate_run,24,1,)
+	$(call rate_verdict,18)
+	$(call rate_verdict,17)
+	$(call rate_verdict,24)
+
+# PLANTED TIMINGS
+# The start gated by a pending clear of ENABLE (the proposed repair) must pass the
+# enable-edge run, and STATUS.RUNNING one core cycle late must fail the running run.
+function-points-test:
+	mkdir -p $(FUNCTION_DIR) && date +%s > $(FUNCTION_DIR)/function-points-test.start
+	@{ \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) function-points-plants; \
+	} | tee $(FUNCTION_DIR)/function-points-test.plants
+	@awk '/^(PASS|FAIL) enable-edge/ {print ($$1 == "PASS" ? "PASS" : "FAIL") " planted start gate: " $$0; next} \
+	  /^(PASS|FAIL) running/ {print ($$1 == "FAIL" ? "PASS" : "FAIL") " planted late RUNNING: " $$0}' \
+	  $(FUNCTION_DIR)/function-points-test.plants > $(FUNCTION_DIR)/function-points-test.lines
+	@cat $(FUNCTION_DIR)/function-points-test.lines
+	@test $$(grep -c '^PASS' $(FUNCTION_DIR)/function-points-test.lines) -eq 3
+	$(call function_close,function-points-test)
+
+.PHONY: function-points-plants
+function-points-plants:
+	$(call enable_edge_run,18,write,+define+VQE_PLANT_START_GATE,plant_start_gate_write)
+	$(call enable_edge_run,18,reset,+define+VQE_PLANT_START_GATE,plant_start_gate_reset)
+	$(call running_run,18,+define+VQE_PLANT_RUNNING_LATE,plant_running_late)

@@ -335,7 +335,7 @@ otherwise.
      - 146.976
      - 166.446
 
-``make handoff`` times the functional SDC at SS and FF and the shift SDC at SS
+``make handoff`` times the SDC of each mode at SS, TT and FF
 in plain OpenSTA, against the mode SDC read as sign-off reads it on the same
 netlist and SPEF. check_setup must report the same, and the worst setup and
 hold slack of the design, of the inputs and of the outputs must agree within

@@ -197,7 +197,7 @@ $(HANDOFF_CHECKS)/sdc_%.txt: $(HB)/$(TOP)_%.sdc $(HANDOFF_CHECKS)/reference_%.di
 	  grep -E '^(PASS|FAIL|INFO) |^handoff_sdc: ' $@.log | tee $@.tmp; \
 	  test $$status -eq 0 && test "$$(tail -n 1 $@.tmp)" = "handoff_sdc: PASS" && mv $@.tmp $@
 
-HANDOFF_SDC_CHECKS ?= func_SS func_FF shift_SS
+HANDOFF_SDC_CHECKS ?= $(HANDOFF_SDCS:$(HB)/$(TOP)_%.sdc=%)
 HANDOFF_CHECK_FILES := $(HANDOFF_CHECKS)/clock_reference.txt $(HANDOFF_CHECKS)/pins.txt $(foreach name,$(HANDOFF_SDC_CHECKS),$(HANDOFF_CHECKS)/sdc_$(name).txt)
 
 # MANIFEST
@@ -314,3 +314,14 @@ handoff-readback-test: $(HB)/$(TOP)_FF.lib $(HB)/$(TOP)_clocks.txt $(HB)/$(TOP)_
 	if $(call readback_model,FF,$(READBACK_BAD)/$(notdir $(READBACK_TOP)).sdc) > $(READBACK_BAD)/timing_FF.log 2>&1; \
 	  then echo "the timing read-back passed a top without the block's derates"; exit 1; fi
 	grep -E '^FAIL |^handoff_readback: ' $(READBACK_BAD)/timing_FF.log
+
+# COMPARISON WITH AN EARLIER HAND-OFF
+# HANDOFF_BASE names the folder of an earlier hand-off's views. The abstracts are
+# compared shape by shape, and each difference is named. Differences do not fail
+# the target, an unreadable abstract does.
+.PHONY: handoff-compare
+handoff-compare: $(HB)/$(TOP).lef $(HB)/$(TOP)_clocks.txt
+	@test -n "$(HANDOFF_BASE)" || { echo "HANDOFF_BASE must name the earlier views"; exit 1; }
+	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(HB)/$(TOP).lef; test $$? -le 1
+	@echo "clock arrivals before:"; grep -v '^#' $(HANDOFF_BASE)/$(TOP)_clocks.txt
+	@echo "clock arrivals now:"; grep -v '^#' $(HB)/$(TOP)_clocks.txt

@@ -75,11 +75,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built &&
     source $::env(VQE_CLOCK_REFERENCE)
 }
 
+# A session without a built tree (sign-off's early run, whose clocks are ideal) gets no reference pin
+# from the helper, and takes the budgets as written there.
 proc port_budget {direction side clock budget} {
-    if {![dict size $::vqe_clock_reference]} {
-        if {![info exists ::vqe_outside($clock)]} {
-            set ::vqe_outside($clock) [at_mean_arrival $clock]
-        }
+    if {![info exists ::vqe_outside($clock)]} {
+        set ::vqe_outside($clock) [at_mean_arrival $clock]
+    }
+    if {![dict size $::vqe_clock_reference] || "-reference_pin" ni $::vqe_outside($clock)} {
         return [list {*}$::vqe_outside($clock) $side $budget]
     }
     lassign [dict get $::vqe_clock_reference $::vqe_corner_role $clock] early late

@@ -1,16 +1,21 @@
 Dravite-VQE integration notes
 =============================
 
-Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 81,299 placed cells
-and seven single-port SRAMs on a die of 249.75 x 167.94 um (core 245.43 x
-163.62 um). The chip carries four copies, one per channel. These notes give the
-chip team what it needs to place, supply, clock and time the block. The ports
-and registers themselves are specified in Dravite-VQE interface.
+Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 84,400 placed
+standard cells (2,466 of them spare cells) and seven single-port SRAMs on a die
+of 249.75 x 167.94 um (core 245.43 x 163.62 um). The chip carries four copies,
+one per channel. These notes give the chip team what it needs to place, supply,
+clock and time the block. The ports and registers themselves are specified in
+Dravite-VQE interface.
 
-The figures below come from the routed layout of run route-14, its sign-off run
-signoff-11 (SIGNOFF PASS) and the project's reports on the same layout. Figures
+The figures below come from the routed layout of run route-16 (release 1.2.1),
+its sign-off run signoff-17 with the fixed clock reference (SIGNOFF PASS), its
+hand-off run handoff-07 and the project's reports on the same layout. Figures
 that ``make handoff`` computes from that layout are marked "hand-off views of
-route-14". Release 1.0 was route-12 with signoff-06.
+route-16". A few figures were not measured again on route-16, and their
+sentences name the older run of release 1.1 that they come from (route-14, its
+sign-off run signoff-11 or its hand-off run handoff-03). Release 1.0 was
+route-12 with signoff-06.
 
 
 Views
@@ -72,8 +77,9 @@ Pins
 All 610 signal pins lie on the edges that the requirements give them. Positions
 are pin centres along the edge, in um from the die's lower-left corner (y on
 the west and east edges, x on the south edge), from the hand-off views of
-route-14. The abstract's signal pins are those of release 1.0, at the same
-positions and on the same layers.
+route-16. The abstract is identical to release 1.1's (run record handoff-07),
+and every signal pin lies within 1 nm of its release 1.0 position, on the same
+layer (pins check on route-16).
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +176,7 @@ positions and on the same layers.
      - 137.48
      -
 
-Each pin is one shape on its track at the die edge, 69 by 32 nm on M6 and 24 by
+Each pin is one shape on its track at the die edge, 70 by 32 nm on M6 and 24 by
 84 nm on M5. The LEF gives every shape, and the hand-off's pin check compares
 them with the DEF that sign-off read.
 
@@ -189,7 +195,7 @@ tree is balanced to the ``core_clk`` tree.
 Insertion delay is the late arrival of the rising edge at a register or SRAM
 clock pin, counted from the block's clock pin. Skew is the spread of that
 arrival over all sinks of the clock. The figures are from the hand-off views of
-route-14, with ageing at SS only.
+route-16, with ageing at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -205,59 +211,61 @@ route-14, with ageing at SS only.
    * - SS aged
      - ``core_clk``
      - 14,472
-     - 214.0
-     - 245.2
-     - 263.6
-     - 49.6
+     - 216.5
+     - 251.8
+     - 265.2
+     - 48.7
    * - SS aged
      - ``ctrl_clk``
      - 369
-     - 258.5
-     - 262.1
-     - 264.0
-     - 5.5
+     - 263.3
+     - 267.8
+     - 270.4
+     - 7.1
    * - TT
      - ``core_clk``
      - 14,472
-     - 159.6
-     - 181.4
-     - 197.2
-     - 37.6
+     - 161.9
+     - 186.5
+     - 197.9
+     - 36.1
    * - TT
      - ``ctrl_clk``
      - 369
-     - 192.7
-     - 194.9
-     - 196.3
-     - 3.6
+     - 196.4
+     - 199.2
+     - 201.4
+     - 5.0
    * - FF
      - ``core_clk``
      - 14,472
-     - 133.9
-     - 150.8
-     - 165.5
-     - 31.6
+     - 136.0
+     - 155.5
+     - 167.9
+     - 32.0
    * - FF
      - ``ctrl_clk``
      - 369
-     - 161.0
-     - 162.7
-     - 163.9
-     - 2.9
+     - 164.2
+     - 166.4
+     - 168.5
+     - 4.3
 
 The ``core_clk`` sinks include the seven SRAM clock pins. Each SRAM is clocked
 through its own clock gate, placed beside the macro's clock pin and opened only
 at the edges where the macro is accessed. The gate hangs from the ungated
 ``core_clk`` tree, fed from a copy of the buffer two levels above the nearest
-register leaf. At SS with ageing the SRAM pins arrive at 214.0 to 233.5 ps
-(clock report), and the tile buffer's pin is the earliest sink of the block. The
-``ctrl_clk`` registers arrive on average 16.9 ps after the ``core_clk`` sinks at
-SS (13.5 ps at TT, 11.9 ps at FF).
+register leaf. The feed to bank S0's gate is longer than 100 um and has a
+repeater halfway along it, which the tree step adds to any such feed. At SS with
+ageing the SRAM pins arrive at 216.6 to 262.6 ps (clock report on route-16). The
+block buffer's pin is the earliest sink of the block, and bank S0's pin is the
+latest SRAM pin. The ``ctrl_clk`` registers arrive on average 16.0 ps after the
+``core_clk`` sinks at SS (12.7 ps at TT, 10.9 ps at FF).
 
-Over both clocks together the clock report on route-14 read 50.0 ps of skew and
-264.0 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.7% of the
-trunk on M6 and M7 and at least 99.2% on the way to each of the 35 gates. Over
-the registers alone sign-off read 24.7 ps of skew (signoff-11). For balancing the
+Over both clocks together the clock report on route-16 read 53.9 ps of skew and
+270.4 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.7% of the
+trunk on M6 and M7 and at least 99.5% on the way to each of the 35 gates. Over
+the registers alone sign-off read 22.5 ps of skew (signoff-17). For balancing the
 four engines, the chip's tree should take the mean arrival as each engine's
 insertion delay at that corner. The timing models give the same tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, as a table
@@ -379,7 +387,7 @@ Scan
 Scan has 16 chains and shifts at 100 MHz on both clocks. Chains 0 to 14 hold
 the ``core_clk`` flops and chain 15 the ``ctrl_clk`` flops, so no chain mixes the
 domains. The reset synchronizers and the SRAMs are not on the chains. The
-figures are from the hand-off views of route-14.
+figures are from the hand-off views of route-16.
 
 .. list-table::
    :header-rows: 1
@@ -457,12 +465,12 @@ to 165.789 um. The chip's grid connects there.
      - y = 10.76 + 10.8 k
      - obstructions, x = 2.592 to 245.960 or 247.590
 
-The grid is that of route-14, unchanged since route-11. The chip's M9
-straps must land on the block's M9 pins, at the same 10.8 um pitch and offsets
+The grid of route-16 is that of route-14, unchanged since route-11. The chip's
+M9 straps must land on the block's M9 pins, at the same 10.8 um pitch and offsets
 for each net, so that every strap of the block is fed from above. The block's own M8 straps stand as obstructions in the abstract, and the
 chip routes no M8 across them.
 
-.. list-table:: Power at TT, the project's idle-power report on route-14
+.. list-table:: Power at TT, the project's idle-power report on route-16
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -471,21 +479,21 @@ chip routes no M8 across them.
      - SRAMs (mW)
      - Whole block (mW)
    * - sustained (``test=workload``)
-     - 49.605
+     - 50.005
      - 9.795
-     - 59.400
+     - 59.800
    * - idle (``test=idle``)
-     - 3.457
+     - 3.527
      - 0.903
-     - 4.360
+     - 4.430
 
-Idle power is 7.0% of sustained for the standard cells and 7.3% for the whole
+Idle power is 7.1% of sustained for the standard cells and 7.4% for the whole
 block (limit 15% for each), and the seven SRAMs draw 0.903 mW in idle (limit
-1.0 mW). The SRAMs take 16.5% of the whole block's power in sustained operation
-and 20.7% in idle. Each SRAM's clock is gated per access, so an SRAM draws power
+1.0 mW). The SRAMs take 16.4% of the whole block's power in sustained operation
+and 20.4% in idle. Each SRAM's clock is gated per access, so an SRAM draws power
 in proportion to how often it is accessed:
 
-.. list-table:: SRAM power at TT, idle-power report on route-14
+.. list-table:: SRAM power at TT, idle-power report on route-16
    :header-rows: 1
    :widths: 40 30 30
 
@@ -511,11 +519,11 @@ same power at every clocked edge whatever the macro's size, so every SRAM figure
 here is an estimate, as is every figure that includes one. In release 1.0 (route-12) the
 SRAM clocks ran free, and the same report read 21.630 mW sustained and
 15.708 mW idle for the SRAMs, of 71.600 and 19.200 mW for the whole block (30.2%
-and 81.8%). Sign-off's own power figure for the workload is 80.05 mW
-(signoff-11), with its own activity. It puts 30.90 mW of that in the SRAMs,
+and 81.8%). Sign-off's own power figure for the workload is 80.39 mW
+(signoff-17), with its own activity. It puts 30.88 mW of that in the SRAMs,
 because it adds the 3 mW of the requirements to each SRAM's own figure.
 
-Static drop is 0.86% on VDD and 0.72% on VSS (signoff-11), against 2%. Sign-off
+Static drop is 0.82% on VDD and 0.73% on VSS (signoff-17), against 2%. Sign-off
 takes it at 0.70 V with the supply fed at the M9 pins and its own power for every
 instance, which puts each SRAM at 3.1 to 6.0 mW, no SRAM below the 3 mW of the
 requirements. The block is flat, so its share of the chip's drop budget is this
@@ -576,12 +584,13 @@ Ageing is derated at SS only, as in the block's own sign-off. The model has no
 nets, so no net derate reaches it, and its setup and hold checks must not be
 derated again (no ``-cell_check`` derate on the instance). At SS the one cell
 derate also takes the wires inside each clock-to-output arc at 1.092, where the
-block's own timing takes them at 1.05, so outputs read up to 2.2 ps tighter
+block's own timing takes them at 1.05, so outputs read up to 2.7 ps tighter
 than flat timing.
 
-Read back so under a chip-side top at each corner, the models of route-14 timed
-every interface within 2.2 ps tighter and 1.2 ps looser than the flat netlist at
-the same corner (run record handoff-03):
+Read back so under a chip-side top at each corner, with the chip's registers at
+the fixed clock reference (section Port budgets), the models of route-16 timed
+every interface within 2.7 ps tighter and 1.5 ps looser than the flat netlist at
+the same corner (run record handoff-07):
 
 .. list-table:: Model less flat slack over the interfaces, negative where the model is tighter (ps)
    :header-rows: 1
@@ -593,29 +602,29 @@ the same corner (run record handoff-03):
      - Hold, tightest
      - Hold, loosest
    * - SS aged
-     - -2.2
+     - -2.7
      - +0.3
      - -0.2
-     - +1.0
+     - +1.5
    * - TT
-     - -0.3
-     - +0.5
+     - -0.2
+     - +0.2
      - -0.1
-     - +1.0
+     - +1.3
    * - FF
-     - -0.4
-     - +0.4
      - -0.3
+     - +0.2
+     - -0.2
      - +1.2
 
 Without the derate on the instance the outputs read too much slack, by 36 to 49
 ps of setup and 16 to 22 ps of hold at SS on route-12 (run record handoff-01),
-and by 12.4 to 16.6 ps of setup and 9.5 to 12.7 ps of hold at FF on route-14
-(run record handoff-03). The maximum transition is 120 ps on data nets and 60
-ps on clock nets. The SRAMs' typical views are used at every corner, hence their
-wider derate.
+and by 12.1 to 15.7 ps of setup and 9.9 to 13.6 ps of hold at FF on route-16
+(the read-back test of handoff-07). The maximum transition is 120 ps on data
+nets and 60 ps on clock nets. The SRAMs' typical views are used at every
+corner, hence their wider derate.
 
-.. list-table:: Worst slack in ps, signoff-11
+.. list-table:: Worst slack in ps, signoff-17
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -624,21 +633,21 @@ wider derate.
      - TT
      - FF
    * - setup, ``func``
-     - +28.8
-     - +204.0
-     - +246.2
+     - +29.6
+     - +173.9
+     - +214.9
    * - hold, ``func``
-     - +17.9
-     - +15.3
-     - +6.1
+     - +3.0
+     - +5.4
+     - +1.4
    * - setup, ``shift``
-     - +865.7
-     - +880.0
-     - +888.3
+     - +875.7
+     - +886.6
+     - +893.1
    * - hold, ``shift``
-     - +17.9
-     - +15.3
-     - +6.1
+     - +3.0
+     - +5.4
+     - +1.4
 
 
 Throughput
@@ -703,11 +712,12 @@ From release 1.2 the block is a base for metal-only revisions (Dravite-VQE
 plan, section ECO readiness). For the chip team that means three things.
 
 - The netlists hold clusters of 18 LVT spare cells, named ``spare_*``, spread
-  over the block (137 clusters and 2,466 cells in run record spares-01). Their
-  inputs are tied and their outputs open, they are on no scan chain and on no
-  clock, and their leakage is in the block's power figures. A chip-level lint
-  may list their open outputs, and a chip-level equivalence check drops them as
-  dead logic.
+  over the block (137 clusters and 2,466 cells in the layout checks on
+  route-16). Their inputs are tied and their outputs open, they are on no scan
+  chain and on no clock, and their leakage of 0.0026 mW at TT is in the block's
+  power figures (idle-power report on route-16). A chip-level lint may list
+  their open outputs, and a chip-level equivalence check drops them as dead
+  logic.
 - Bits 15:8 of ID are METAL_REVISION. The field reads 0 in every all-layer
   release, so ID reads 0x565100nn as before, and a metal revision of the
   block sets it to its own number (Dravite-VQE interface, section Registers).
@@ -733,23 +743,30 @@ Known limits
   Dravite-VQE interface, section Enable does not allow. Software that clears
   ENABLE must therefore expect one more block, and the streams to run until it
   has passed its last search cycle.
-- Hold at FF has 6.1 ps to spare inside the block, on the path from
-  ``cur_tdata[1]`` into the current-block input register. Flat timing at the
-  chip can read hold a few ps worse than the block alone, so the chip should
-  time the block flat at FF with the netlist and SPEF.
+- Hold at FF has 1.4 ps to spare inside the block (signoff-17), on the path from
+  ``scan_in[12]`` into the shift input of ``u_weighting.candidate[13][9]``, the
+  first register of chain 12. Sign-off times it in the functional mode, because
+  the checks at the shift inputs stay active with ``scan_en`` low. The next
+  three ends are also scan inputs into the first register of their chains, at
+  1.7 to 3.3 ps. The tightest functional input is ``cur_tdata[48]`` into the
+  current-block input register, at 6.6 ps. Flat timing at the chip can read hold
+  a few ps worse than the block alone, so the chip should time the block flat at
+  FF with the netlist and SPEF.
 - The timing models and the clock reference are written from the router's
   own extraction. Sign-off extracts again with its own tool, and the two differ
-  by a few ps on the worst paths: the router's own timing read 22.4 ps of setup
-  slack at SS on route-14, where sign-off read 28.8 ps (signoff-11).
+  by a few ps on the worst paths. On the router's extraction the hand-off's SDC
+  check read 23.0 ps of setup slack at SS on route-16 (handoff-07), where
+  sign-off read 29.6 ps (signoff-17).
 - The timing models' delay arcs carry no derate, and the chip must derate the
   block's instance (section Timing corners and derates).
-- The netlist holds 13,142 gates with two inputs on one net, made so by
-  synthesis for area (an AO32x1 wired as an AO22, for example). The models,
-  sign-off and flat timing take such inputs as switching one at a time. Taken as
-  switching together, such a gate falls faster (10 ps on the ``rec_tready`` hold
-  path at SS), and the block still meets hold with at least 8.6 ps at FF on every
-  endpoint that this changes (run record handoff-03). A chip timer that models
-  inputs switching together should time the block flat.
+- The netlist of route-14 held 13,142 gates with two inputs on one net, made so
+  by synthesis for area (an AO32x1 wired as an AO22, for example), and this was
+  not counted again on route-16. The models, sign-off and flat timing take such
+  inputs as switching one at a time. Taken as switching together, such a gate
+  falls faster (10 ps on the ``rec_tready`` hold path at SS), and route-14 still
+  met hold with at least 8.6 ps at FF on every endpoint that this changes (run
+  record handoff-03). A chip timer that models inputs switching together should
+  time the block flat.
 - Output port delays count from the mean early arrival for setup and the mean
   late arrival for hold, with no credit for clock path shared with the launching
   register. Up to release 1.2 sign-off took that credit against a reference pin,
@@ -757,5 +774,5 @@ Known limits
 - The abstract carries no antenna figures for the pins. The chip's router
   cannot see the block's share of an antenna on a net that crosses the edge.
 - No timing model is written for the shift mode.
-- 1,717 hold buffers remain in the layout, 1,041 of them on port paths and 404 on
-  SRAM inputs (run record route-14).
+- 2,189 hold buffers remain in the layout, 843 of them on port paths and 869 on
+  SRAM inputs (hold-class report on route-16).

@@ -48,10 +48,20 @@ with an error in its first session and was not landed. The hand-off views and
 the read-back of route-16 therefore do not exist; handoff-03 stands for release
 1.1's layout only.
 
+The hand-off in release 1.2.1
+-----------------------------
+
+The failure above stays as the record of handoff-04. Release 1.2.1 (tag
+``v1.2.1``, commit 9fdf34f) counts the port budgets from a clock reference fixed
+once from route-16, and its hand-off from a clean checkout (handoff-07) wrote
+every view and read every model back with the same DEF. signoff-17 from a clean
+checkout of the same commit gave SIGNOFF PASS under the release bars, with hold
+at FF 1.4 ps where signoff-14 read 2.8 ps (run record handoff-07).
+
 Open at the release
 -------------------
 
-- The hand-off of route-16 (above).
+- The hand-off of route-16 (above), closed in release 1.2.1.
 - Hold at FF 2.8 ps, 3.3 ps below release 1.1 (run record route-16).
 - Mutant 15 unshown; control mutant 95 caught only by the SRAM read check.
 - The open rows of the design review (ER-2, ER-4 to ER-7, ER-10).

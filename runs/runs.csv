@@ -61,3 +61,12 @@ signoff-13,2026-12-22,0ffe6bb,sign-off of route-16 with --record (SIGNOFF PASS),
 metal-eco-01b,2026-12-22,5d34882,metal-only change rerun on route-16 with the ECO stage's views (views clean; XOR and equivalence pass; not released),29.6,0.0,2.8,,0,,
 signoff-14,2026-12-22,a016f4e,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 0 of 12 steps failed),29.6,0.0,2.8,2 (0 short of tracks),0,20683,84400
 handoff-04,2026-12-22,a016f4e,make handoff from a clean checkout of route-16 (FAIL: func SS input hold 0.5 ps below the helper's; no views),29.6,0.0,2.8,,,,
+handoff-05,2026-12-22,5e5d8c1,make handoff handoff-readback and both check tests from a clean checkout of route-16 with the fixed clock reference (all PASS; SDCs checked at func SS/FF and shift SS),23.0,0.0,2.1,,,,
+signoff-15,2026-12-22,5e5d8c1,make signoff SIGNOFF_FLAGS=--release from a clean checkout with the fixed clock reference (SIGNOFF PASS; 0 of 13 steps failed; 75 min on a shared machine),29.6,0.0,1.4,2 (0 short of tracks),0,20683,84400
+r11-views,2026-12-22,a4b0b41,release 1.1's hand-off views built again from a clean checkout for the comparison (handoff and read-back PASS),,,,,,,
+handoff-06,2026-12-22,ce959ea,make handoff handoff-readback with every SDC checked at SS/TT/FF and make handoff-compare against release 1.1's views from a clean checkout (all PASS; abstract identical),23.0,0.0,2.1,,,,
+ci17,2026-12-22,ce959ea,.ci/run with an empty environment (FAIL: 4 passed 1 failed; signoff-early judged the fixed port delays as written),,,,,,,
+signoff-16,2026-12-22,ce959ea,make signoff SIGNOFF_FLAGS=--release from a clean checkout (signoff-full SIGNOFF PASS; stopped after it when ci17 failed),29.6,0.0,1.4,2 (0 short of tracks),0,20683,84400
+ci18,2026-12-22,9fdf34f,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 876 s),,,,,,,
+handoff-07,2026-12-22,9fdf34f,make handoff handoff-readback and both check tests and make handoff-compare from a clean checkout (all PASS; 22 views; every SDC check +0.0 ps; read-back -2.7 to +1.5 ps),23.0,0.0,2.1,,,,
+signoff-17,2026-12-22,9fdf34f,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 0 of 13 steps failed; same DEF; 74 min on a shared machine),29.6,0.0,1.4,2 (0 short of tracks),0,20683,84400

@@ -28,7 +28,7 @@ eight tie cells (section ECO readiness). The figures come from the layout
 route-16 (built from commit 0ffe6bb, DEF sha256 `195f3149...5b1e2df`), its full
 sign-off run signoff-13 (recorded with `--record`) in both modes at SS, TT and
 FF, and the project's own reports on that layout (run record route-16).
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit a016f4e (run signoff-14, 32 minutes) built the same DEF byte for byte and gave SIGNOFF PASS (29 passed) with all 12 steps passing; every figure in this table agrees with it (run record release-1.2). Figures that rest on the SRAMs' typical-only timing views
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit a016f4e (run signoff-14, 32 minutes) built the same DEF byte for byte and gave SIGNOFF PASS (29 passed) with all 12 steps passing (run record release-1.2). Since release 1.2.1 the port budgets count from a clock reference fixed once from route-16 (Dravite-VQE integration notes, section Port budgets). The timing figures below come from signoff-17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 9fdf34f, which built the same DEF and gave SIGNOFF PASS with all 13 steps passing; only hold at FF moved (run record handoff-07). Figures that rest on the SRAMs' typical-only timing views
 (power, drop, paths through the SRAMs) are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
@@ -36,7 +36,7 @@ FF, and the project's own reports on that layout (run record route-16).
 | Sustained rate | at most 640 cycles per block | 594 | testbench `test=workload`, signoff-13 |
 | Record latency from the last search cycle | at most 16 cycles | 14 | testbench `test=workload`, signoff-13 |
 | Core clock 1.1 GHz at SS 0.63 V 100 C, 5% OCV, +4% ageing | setup slack >= 0 | +29.6 ps | signoff-13 |
-| Hold, fast corner included | hold slack >= 0 | +2.8 ps (FF) | signoff-13 |
+| Hold, fast corner included | hold slack >= 0 | +1.4 ps (FF); +2.8 ps in signoff-13 against the helper's register | signoff-17 |
 | Clock skew, SRAM clock pins included | at most 80 ps | 53.9 ps | clock report |
 | Insertion delay at SS with ageing | at most 350 ps | 270.4 ps | clock report |
 | Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.7% overall, at least 99.5% per gate (35 gates) | clock report |
@@ -54,7 +54,7 @@ FF, and the project's own reports on that layout (run record route-16).
 | DRC, LVS, routing | clean | 0 judged markers, LVS clean, 0 routing violations | signoff-13 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | signoff-13 |
 | Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 19 of 20 (95%) control; 3 survivors proved equal from reset, 1 unshown, control survivor 95 caught by the SRAM read check | signoff-13, `make mutant-proofs`, `make sram-read-check` |
-| ECO views against sign-off (release 1.2) | within 1 ps on the 20 worst setup ends at SS and hold ends at FF, both modes | largest difference 0.001 ps (signoff-14) | `make eco-compare` |
+| ECO views against sign-off (release 1.2) | within 1 ps on the 20 worst setup ends at SS and hold ends at FF, both modes | largest difference 0.001 ps (signoff-17) | `make eco-compare` |
 | Spare cells (release 1.2) | about 2% of standard-cell area, a whole cluster within about 20 um of every cell | 137 clusters, 2,466 cells, 269.7 um2 (2.14%); worst distance 19.55 um | layout checks |
 
 The layout carries 2,189 hold buffers (1,717 in route-14), 869 of them on SRAM
@@ -63,7 +63,7 @@ power figure for the workload is 80.39 mW (80.05 mW in release 1.1).
 
 ## Status
 
-Release 1.2 is signed off: signoff-14, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of a016f4e, gave SIGNOFF PASS and 0 of 12 steps failed; signoff/pending is empty. The hand-off of this layout is open: its constraints check fails by 0.5 ps (below).
+Release 1.2 is signed off and handed off. Release 1.2.1 (tag `v1.2.1`, commit 9fdf34f) keeps route-16 and adds its hand-off: signoff-17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 9fdf34f, gave SIGNOFF PASS and 0 of 13 steps failed, and handoff-07, `make handoff handoff-readback` from a clean checkout of the same commit, wrote every view and read all three models back (run record handoff-07). signoff/pending is empty. One functional defect is open (FR-1, below).
 
 Closed:
 
@@ -105,27 +105,46 @@ Closed:
   the pin placer, held by `make pins-check` (run record route-14).
 - Mutants: 26 of 30 over all modules and 19 of 20 in control logic; survivors 4,
   29 and 30 are proved equal to the RTL from a legal reset (run record mutants).
-- Hand-off views (`make handoff`), their read-back under a chip-side top at SS,
-  TT and FF, the top derated per corner as the integration notes tell the chip
-  to derate the block's instance, and the integration notes (Dravite-VQE
-  integration notes, run record handoff-03, on release 1.1's layout; on release 1.2's layout the hand-off is open, see below).
+- Hand-off views of route-16 (`make handoff`) from a clean checkout, with port
+  delays counted from a clock reference fixed once from the layout, so that the
+  hand-off SDCs agree with the mode SDCs by construction (every SDC check at SS,
+  TT and FF agrees to 0.0 ps against a limit of 0.5 ps, and fails on a 1 ps
+  shift of one port's delay). Their read-back under a chip-side top at SS, TT and FF, the top derated
+  per corner, is within -2.7 to +1.5 ps of flat timing. The abstract is identical
+  to release 1.1's (Dravite-VQE integration notes, run record handoff-07).
+- A whole UHD frame (240 x 135 blocks) and the all-extreme frame at 18 lanes,
+  checked without the model: record order and coordinates, coherence from each
+  block's neighbours, tile sums and counts, `rec_tlast` and FRAME_SCORE; 593.2
+  cycles per block, about 100 s (`make uhd-frame`, a step of `make signoff`;
+  `make uhd-frame-test` plants five bad records and each fails; run record
+  uhd-frame).
+- STATUS.RUNNING follows START by 2 core cycles and ENABLE by 1, so a read issued
+  after the write's response always sees the new value, while a read whose AR
+  handshake completes on the same edge as START's response can read RUNNING 0
+  (Dravite-VQE interface, section Requests that meet; `make function-points`).
 
 Open and noticed:
 
-- The hand-off of route-16 from a clean checkout of a016f4e stops at its SDC
-  check: the resolved `func` SDC at SS reads input hold 0.5 ps below the mode SDC
-  with sign-off's helper (limit 0.5 ps). The router's session that resolves the
-  port delays and the OpenSTA session of the check each let the helper pick the
-  register nearest the mean clock arrival, and they picked different registers
-  (early arrivals 209.7 and 210.3 ps); sign-off's own session picked a third
-  (209.7 ps in OpenSTA). A first attempt to resolve in OpenSTA stopped with an
-  error and was not landed. So no hand-off views or read-back of route-16 exist
-  (run record release-1.2).
-- Hold at FF has 2.8 ps, 3.3 ps less than release 1.1, on four scan inputs into
-  the first register of their chains (functional mode). The flow's hold repair
-  read them above its 10 ps margin on estimated wires, and the ECO stage, which
-  now reads sign-off's slack, repairs misses only. No margin was added (run
-  record route-16).
+- Functional defect FR-1 (Dravite-VQE design review): ENABLE cleared by a write
+  or a control reset that takes effect on the control edge ending a block's start
+  cycle does not stop that block. It runs both searches and both input streams
+  keep handshaking until its last search cycle, which Dravite-VQE interface,
+  section Enable does not allow. The edge is reachable at 17, 18 and 24 lanes (3
+  of about 1,200 swept clears at each count, every one on that edge). The repair
+  takes ENABLE AND (D OR NOT G) at the scheduler's start condition only, four
+  gates from spare cluster `spare_2_10` beside the ENABLE flop; it is not applied,
+  and `make function-points` reports FAIL for it (run record function-points).
+- At 18 lanes a frame one block wide runs at 642 cycles per block, above the
+  640-cycle limit; frames two or more blocks wide run at 618 or less, and the
+  integration notes state that (section Throughput).
+- Hold at FF has 1.4 ps on scan inputs into the first register of their chains
+  (functional mode): 2.8 ps in signoff-14 against the register that the helper
+  picked, and 6.1 ps in release 1.1. The flow's hold repair read them above its
+  10 ps margin on estimated wires, and the ECO stage repairs misses only. No
+  margin was added (run records route-16 and handoff-07).
+- Output port slack now counts from the mean arrival without credit for the
+  clock path shared with a reference pin, about 40 ps less at SS than in
+  release 1.2's sign-off; every output keeps at least 26 ps of hold at FF.
 - Hold buffers rose from 1,717 to 2,189. The SRAM class doubled (404 to 869),
   mostly on banks S0 and S1, whose clock pins arrive 35 and 19 ps later than in
   route-14, and on the block buffer, which was not traced; register to register
@@ -170,11 +189,12 @@ The test command is `make test` (what CI runs through `.ci/run`). It runs the
 sign-off command on the lock, the design description, the testbench, coverage and the
 mutants, the flow through detailed placement with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on
-the placed DEF, and the floorplan and scan check. It took 14 minutes from a clean
-checkout with an empty HOME, on a machine shared with a sign-off run.
+the placed DEF, and the floorplan and scan check. It took 15 minutes (876 s, run
+ci18) from a clean checkout of 9fdf34f with an empty environment and HOME, on a
+machine shared with two other runs.
 
 `make signoff` rebuilds every stage from an empty build folder to GDS, the ECO
-stage included, and then runs its twelve steps, each even when an earlier one
+stage included, and then runs its thirteen steps, each even when an earlier one
 failed:
 
 1. `signoff-full`, the sign-off command in full (35 minutes at eight jobs in
@@ -191,7 +211,8 @@ failed:
 9. `mutant-proofs`, the proofs of the mutants that no port shows;
 10. `sram-read-check`, the SRAM read check on the RTL;
 11. `pins-check`, every signal pin within 1 nm of release 1.0;
-12. `eco-compare`, the ECO stage's views against this sign-off run.
+12. `eco-compare`, the ECO stage's views against this sign-off run;
+13. `uhd-frame`, a whole UHD frame and the all-extreme frame on the RTL.
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. Built pictures
 stay in build/; `make doc-pictures` copies them into doc/images without date
@@ -206,7 +227,12 @@ spare-picture`, `make clock-branch` (one gate's branch and one path's clock),
 `make tied-inputs` (gates with inputs on one net), `make sim-lanes17`, `make
 sim-lanes18` and `make sim-lanes24` (the testbench at other lane counts, outside
 sign-off), `make sram-read-check-test` (the SRAM read check on planted bad
-takes), and each report by its own name.
+takes), `make uhd-frame-test` (five planted bad records), `make function-points`
+(the ENABLE clear at a block start, which fails on defect FR-1, STATUS.RUNNING
+after a write, and the rate by frame width) and `make function-points-test`,
+`make clock-reference` (the clock reference of a new layout, to be committed),
+`make handoff-compare HANDOFF_BASE=...` (the abstract and clock arrivals against
+an earlier hand-off), and each report by its own name.
 
 ## Hand-off
 
@@ -224,8 +250,13 @@ into build/handoff/, with a SHA256SUMS file. None of them is committed.
 | Scan chain order | dravite_vqe_scan_chains.txt |
 | Clock arrivals, clock, transition and idle-power reports | dravite_vqe_clocks.txt, _clock_report.txt, _transition_report.txt, _idle_power_report.txt |
 
-The build also checks the LEF's pins against the DEF and times each resolved SDC
-in plain OpenSTA against the signed-off one. `make handoff-readback` reads the LEF
+The port delays in the SDCs count from the mean clock arrival at the registers,
+fixed once from the routed layout in constraints/clock_reference.tcl (`make
+clock-reference`); sign-off and every hand-off session read it, and the hand-off
+stops if the committed file is not that of the layout. The build also checks the
+LEF's pins against the DEF and times each mode's SDC at SS, TT and FF in plain
+OpenSTA against the signed-off one (`make handoff-check-test` shows each check
+failing on a bad copy). `make handoff-readback` reads the LEF
 and the models of all three corners back as the chip team will and compares the
 port slacks with the flat timing at each corner. The integration notes (doc/) give
 pins, clocks, budgets, resets, scan and power.
@@ -278,6 +309,24 @@ handoff-03). The metal-only change was shown once on this base (run record
 metal-eco-01).
 
 What stays open at the release is listed under Status.
+
+Release 1.2.1 (tag `v1.2.1`, commit 9fdf34f) is release 1.2's layout with its
+hand-off. The hand-off of route-16 from a clean checkout of a016f4e had stopped
+at its SDC check (handoff-04, kept in the run table and in run record
+release-1.2): each session let sign-off's helper pick its own register near the
+mean clock arrival. The port budgets now count from the mean early and late
+arrival fixed once from route-16, which sign-off, the hand-off, its checks and
+the read-back all read. The flow still lets the helper choose, and the DEF is
+route-16's. From clean checkouts of 9fdf34f, signoff-17 (`make signoff
+SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS with 0 of 13 steps failed in
+74 minutes on a shared machine, and handoff-07 (`make handoff handoff-readback`, then the check tests
+and `make handoff-compare` against release 1.1's views) passed in 57 minutes on a
+shared machine. The
+read-back put every interface within -2.7 to +1.5 ps of flat timing at SS, -0.2
+to +1.3 ps at TT and -0.3 to +1.2 ps at FF (allowed -5.0 to +2.0), and the
+abstract is identical to release 1.1's (run record handoff-07). The same commit
+adds the UHD frame run and the directed control and rate runs, which found
+defect FR-1.
 
 ## Release 1.1
 
@@ -334,7 +383,7 @@ closes.
 | rtl/ | the RTL, one module per file |
 | tb/ | the testbench, netlist testbenches and the SRAM and clock-gate models |
 | model/, tests/cases/ | the reference model and the cases it generates |
-| constraints/ | one SDC per mode |
+| constraints/ | one SDC per mode, and the clock reference of the released layout |
 | flow/ | the flow configuration and hooks |
 | scripts/ | the project's own checks and reports |
 | tools/ | everything that names the team's tools |
@@ -343,4 +392,5 @@ closes.
 | tests/mutants/ | the proofs of the mutants that no port shows |
 | tests/sram/ | the SRAM read check's targets and its planted bad takes |
 | tests/metal_eco/ | the planted metal-only change, its RTL patch and the changes that the stage must refuse |
+| tests/uhd/, tests/function/ | the UHD frame run and the directed control and rate runs |
 | doc/ | plan, interface, integration notes and design review |

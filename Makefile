@@ -3,18 +3,40 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
+# BUILD VARIANT
+# The default build is the UHD 50p block at 18 lanes, under build/. VARIANT=60p
+# builds the UHD 60p derivative at 21 lanes from the same RTL, constraints, flow and
+# scripts, under build/60p/, with its own design description, sign-off configuration
+# and clock reference (Dravite-VQE plan, section UHD 60p derivative). Every target
+# below takes the variable, for example make route VARIANT=60p.
+VARIANT ?= 50p
+ifeq ($(VARIANT),50p)
+OUT := build
+VARIANT_SUFFIX :=
+else ifeq ($(VARIANT),60p)
+OUT := build/60p
+VARIANT_SUFFIX := _60p
+override LANES := 21
+# The layout checks hold the derivative to its own utilization on the 50p outline.
+LAYOUT_UTILIZATION_PCT := 56
+else
+$(error VARIANT is 50p or 60p, not $(VARIANT))
+endif
+
 include tools/tools.mk
 
 TOP := dravite_vqe
+DESIGN_JSON := design$(VARIANT_SUFFIX).json
+SIGNOFF_CONFIG := signoff/$(TOP)$(VARIANT_SUFFIX).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACRO_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_128x64
 
 # DESIGN SOURCES
 # The file list is the sign-off design description's.
-BUILD := build/flow
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+BUILD := $(OUT)/flow
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"]))')
 SDC := constraints/func.sdc
 RTL_DEFINES := $(if $(LANES),VQE_LANES=$(LANES))
 
@@ -223,9 +245,9 @@ final gds: $(FINAL_GDS)
 # The stage's four views time the DEF that a sign-off run read, and its 20 worst setup
 # ends at SS and 20 worst hold ends at FF in each mode must have that run's slack
 # within 1 ps. The DEF must be the one whose sum the run's report records.
-ECO_SIGNOFF_DIR ?= build/signoff/full
+ECO_SIGNOFF_DIR ?= $(OUT)/signoff/full
 ECO_COMPARE_DEF ?= $(RESULTS)/6_final.def
-ECO_COMPARE := build/eco_compare
+ECO_COMPARE := $(OUT)/eco_compare
 ECO_COMPARE_REPORTS := $(abspath $(ECO_COMPARE))/reports/asap7/$(TOP)/base
 
 .PHONY: eco-compare
@@ -243,7 +265,7 @@ eco-compare:
 # A copy of the routed layout gets one driver on a critical path swapped for the
 # weakest cell of its kind, with its nets routed again. The ECO stage must find the
 # miss, repair it and pass its own recheck in all four views.
-ECO_DEMO := build/eco_demo
+ECO_DEMO := $(OUT)/eco_demo
 ECO_DEMO_RESULTS := $(abspath $(ECO_DEMO))/results/asap7/$(TOP)/base
 ECO_DEMO_REPORTS := $(abspath $(ECO_DEMO))/reports/asap7/$(TOP)/base
 ECO_DEMO_FLOW = $(FLOW) WORK_HOME=$(abspath $(ECO_DEMO))
@@ -332,7 +354,7 @@ clock-branch:
 # removed, and on a hole of two neighbouring clusters, each made in a copy of the
 # placed DEF at the middle of the core.
 SPARE_FAULT_SOURCE ?= $(PLACED_DEF)
-SPARE_FAULT_DIR := build/reports/spare_faults
+SPARE_FAULT_DIR := $(OUT)/reports/spare_faults
 
 .PHONY: spare-checks-test
 spare-checks-test:
@@ -354,7 +376,7 @@ spare-checks-test:
 # HOLD BUFFERS BY CLASS
 # The hold buffers of the routed layout, classed by the loads that they reach.
 HOLD_CLASSES_DEF ?= $(FINAL_DEF)
-HOLD_CLASSES_DIR := build/reports/hold_classes
+HOLD_CLASSES_DIR := $(OUT)/reports/hold_classes
 
 .PHONY: hold-classes
 hold-classes:
@@ -368,7 +390,7 @@ hold-classes:
 # Gates with two or more inputs on one net, by master, in the synthesized and the
 # routed netlists, and which of the routed ones a step after synthesis made.
 TIED_ROUTED_NETLIST ?= $(FINAL_VIEWS)/$(TOP).v
-TIED_INPUTS_DIR := build/reports/tied_inputs
+TIED_INPUTS_DIR := $(OUT)/reports/tied_inputs
 tied_inputs = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" DESIGN_TOP=$(TOP) \
   sta -no_init -no_splash -threads 1 -exit scripts/tied_inputs.tcl
 
@@ -391,7 +413,7 @@ tied-inputs:
 # has its origin 1 nm further in than the placer's own, and its shape ends on the
 # die edge all the same.
 PINS_CHECK_DEF ?= $(FINAL_DEF)
-PINS_CHECK_DIR := build/reports/pins_check
+PINS_CHECK_DIR := $(OUT)/reports/pins_check
 
 .PHONY: pins-check
 pins-check:
@@ -455,10 +477,10 @@ SIGNOFF := env -u VQE_SCAN_EN_FREE signoff
 SIGNOFF_JOBS := 8
 
 signoff-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(OUT)/signoff/ci-function
 
 signoff-early: $(PLACE_DB)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(OUT)/signoff/ci-early
 
 # FULL SIGN-OFF
 # Every stage from an empty build folder to GDS, then the sign-off command and the
@@ -466,7 +488,7 @@ signoff-early: $(PLACE_DB)
 # failed, and its verdict is printed. SIGNOFF_FLAGS=--release applies the release
 # bars.
 SIGNOFF_FULL_JOBS := 8
-SIGNOFF_FULL_DIR := build/signoff/full
+SIGNOFF_FULL_DIR := $(OUT)/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
 SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
@@ -476,7 +498,7 @@ SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-check
 signoff-full:
 	@sum=$$(sha256sum < $(HANDOFF_LAYOUT_DEF) | cut -d ' ' -f 1) && grep -qx "set ::vqe_clock_layout $$sum" $(CLOCK_REFERENCE) || \
 	  { echo "$(CLOCK_REFERENCE) was not fixed from $(HANDOFF_LAYOUT_DEF): run make clock-reference"; exit 1; }
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	rm -rf $(BUILD)
@@ -533,7 +555,7 @@ test:
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) build/signoff/ci-function build/signoff/ci-early
+	rm -rf $(BUILD) $(OUT)/signoff/ci-function $(OUT)/signoff/ci-early
 
 # NETLIST SIMULATIONS AND HAND-OFF REPORTS
 include tools/checks.mk

@@ -4,10 +4,10 @@
 # beside that DEF. The views follow the configuration when it moves to a later stage.
 # The deliverables go to HANDOFF_BUILD, and logs, report folders and checks to a
 # working folder beside it.
-HANDOFF_BUILD ?= build/handoff
+HANDOFF_BUILD ?= $(OUT)/handoff
 HANDOFF_WORK := $(HANDOFF_BUILD)_work
 HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
-HANDOFF_CONFIG := signoff/$(TOP).toml
+HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
 signoff_file = $(shell awk -F'"' '/^\[/ { files = ($$0 == "[files]") } files && $$1 ~ /^$(1) *= *$$/ { print $$2 }' $(HANDOFF_CONFIG))
 HANDOFF_LAYOUT_DEF ?= $(call signoff_file,def)
 HANDOFF_LAYOUT_GDS ?= $(call signoff_file,gds)
@@ -62,7 +62,7 @@ $(HANDOFF_SPEFS): $(HB)/$(TOP)_%.spef: $(HANDOFF_WORK)/$(TOP).spef
 # session after the flow, sign-off's included. make clock-reference writes it again
 # for a new layout; the check fails while the committed file is of another layout or
 # gives other numbers.
-CLOCK_REFERENCE := constraints/clock_reference.tcl
+CLOCK_REFERENCE := constraints/clock_reference$(VARIANT_SUFFIX).tcl
 CLOCK_REFERENCE_WORK := $(HANDOFF_WORK)/clock_reference
 
 $(CLOCK_REFERENCE_WORK)/%.txt: $(HB)/$(TOP).v $(HANDOFF_WORK)/$(TOP).spef flow/clock_reference.tcl constraints/func.sdc

@@ -2,7 +2,7 @@
 # tb/vqe_directed_tb.sv reaches inside the design to classify its trials, so it stays
 # out of the sign-off bench. Each run writes one log under build/function_points/ and
 # prints one verdict line. A run whose summary line is missing counts as FAIL.
-FUNCTION_DIR := build/function_points
+FUNCTION_DIR := $(OUT)/function_points
 FUNCTION_BENCH := tb/vqe_directed_tb.sv
 FUNCTION_LIMIT := 640
 

@@ -11,7 +11,7 @@ METAL_ECO_BASE_DEF ?= $(FINAL_DEF)
 METAL_ECO_BASE_GDS ?= $(FINAL_GDS)
 METAL_ECO_THREADS := 4
 
-METAL_ECO := build/metal_eco
+METAL_ECO := $(OUT)/metal_eco
 METAL_ECO_WORK := $(METAL_ECO)/layout
 METAL_ECO_RESULTS := $(METAL_ECO_WORK)/results/asap7/$(TOP)/base
 METAL_ECO_REPORTS := $(METAL_ECO_WORK)/reports/asap7/$(TOP)/base
@@ -195,4 +195,4 @@ metal-eco-tests: metal-eco-base-test metal-eco-refuse-test metal-eco-views-test 
 # DEF, from a configuration of the demonstration's own.
 .PHONY: metal-eco-frozen
 metal-eco-frozen:
-	$(SIGNOFF) run tests/metal_eco/metal_eco.toml --only frozen --out build/signoff/metal_eco -j $(METAL_ECO_THREADS)
+	$(SIGNOFF) run tests/metal_eco/metal_eco.toml --only frozen --out $(OUT)/signoff/metal_eco -j $(METAL_ECO_THREADS)

@@ -4,7 +4,7 @@
 # tests/mutants/ to a copy of one RTL file, renames that module, and proves the
 # harness's assertions by induction. The controls are mutants that a port does
 # see, and each must end in a counterexample.
-MUTANT_DIR := build/mutants
+MUTANT_DIR := $(OUT)/mutants
 MUTANT_PROOFS := 4 4-rows 13-context 29 30
 
 # The lane half of mutant 13's proof has not closed (no answer after 16 minutes),

@@ -1,7 +1,7 @@
 # SRAM READ CHECK AND TESTBENCH AT EACH LANE COUNT
 # The SRAM read checker reaches inside the design, so it runs here and stays out
 # of the sign-off bench.
-SRAM_DIR := build/sram
+SRAM_DIR := $(OUT)/sram
 SRAM_CHECK := tb/vqe_sram_read_check.sv
 SRAM_CHECK_NAMES := window bank S0|window bank S1|window bank E0|window bank E1|block buffer|row-above buffer|tile buffer
 
@@ -31,24 +31,28 @@ define bench_runs
 	exit $$failed
 endef
 
-# LOCKED TESTBENCH AT 17 AND 18 LANES
-# sim-lanes24 in the Makefile covers 24. The default build has 18 lanes.
-.PHONY: sim-lanes17 sim-lanes18
+# LOCKED TESTBENCH AT 17, 18 AND 21 LANES
+# sim-lanes24 in the Makefile covers 24. The default build has 18 lanes, the 60p
+# derivative 21.
+.PHONY: sim-lanes17 sim-lanes18 sim-lanes21
 sim-lanes17:
 	$(call bench_runs,$(SRAM_DIR)/lanes17,LANES=17,+define+VQE_LANES=17,rtl,,)
 
 sim-lanes18:
 	$(call bench_runs,$(SRAM_DIR)/lanes18,LANES=18,+define+VQE_LANES=18,rtl,,)
 
+sim-lanes21:
+	$(call bench_runs,$(SRAM_DIR)/lanes21,LANES=21,+define+VQE_LANES=21,rtl,,)
+
 # READ CHECK ON THE DESIGN
-# The ten runs at the default lane count with the checker compiled in. Each checker
+# The ten runs at the built lane count with the checker compiled in. Each checker
 # must also have taken read data somewhere in the ten runs, so that a checker whose
 # take condition never fires cannot pass.
 SRAM_CHECK_DIR := $(SRAM_DIR)/read_check
 
 .PHONY: sram-read-check
 sram-read-check:
-	$(call bench_runs,$(SRAM_CHECK_DIR),read check,,rtl,$(SRAM_CHECK),)
+	$(call bench_runs,$(SRAM_CHECK_DIR),read check,$(addprefix +define+,$(RTL_DEFINES)),rtl,$(SRAM_CHECK),)
 	@grep -h '^SRAM READ CHECK' $(SRAM_CHECK_DIR)/run*.log | \
 	  sed -E 's/^SRAM READ CHECK (.*) \(.*\): [0-9]+ reads, ([0-9]+) takes.*/\2 \1/' | \
 	  awk '{takes = $$1; $$1 = ""; total[substr($$0, 2)] += takes} \

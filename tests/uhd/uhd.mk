@@ -2,9 +2,9 @@
 # An all-extreme UHD frame and then one with planted motion, back to back
 # at the built lane count. The bench checks the records by their own rules, without
 # the reference model. UHD_OPTIONS adds simulator options or plusargs to the run.
-UHD_DIR := build/uhd_frame
+UHD_DIR := $(OUT)/uhd_frame
 UHD_OPTIONS ?=
-UHD_SOURCES = -I rtl -I tb $(RTL_FILES) tb/models/*.sv tb/vqe_uhd_tb.sv --top vqe_uhd_tb --seed 1
+UHD_SOURCES = $(addprefix +define+,$(RTL_DEFINES)) -I rtl -I tb $(RTL_FILES) tb/models/*.sv tb/vqe_uhd_tb.sv --top vqe_uhd_tb --seed 1
 
 # $(call uhd_run,LOG,OPTIONS)
 uhd_run = $(call simulate,$(2) $(UHD_SOURCES) +period_ns=0.9091) > $(1) 2>&1

@@ -3,10 +3,10 @@
 # routed netlist. NETLIST given on the command line names the netlist to check. A
 # NETLIST set inside the Makefile names the synthesized netlist, which has no scan
 # chains, so it is not taken here.
-CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/flow/place/dravite_vqe.v)
-SCAN_CHAIN_LIST ?= $(firstword $(wildcard build/flow/place/scan_chains.txt \
-  build/flow/reports/asap7/dravite_vqe/base/scan_chains.txt))
-CHECKS_DIR := build/checks
+CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/place/dravite_vqe.v)
+SCAN_CHAIN_LIST ?= $(firstword $(wildcard $(BUILD)/place/scan_chains.txt \
+  $(BUILD)/reports/asap7/dravite_vqe/base/scan_chains.txt))
+CHECKS_DIR := $(OUT)/checks
 CHECKS_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps
 CHECKS_MODELS := $(wildcard tb/models/*.sv)
 CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v

@@ -6,11 +6,11 @@
 #     HANDOFF_NETLIST=build/flow/final/dravite_vqe.v HANDOFF_SPEF=build/flow/final/dravite_vqe.spef
 # Without HANDOFF_SPEF the wires are estimated from the placement, and every report
 # says so. HANDOFF_DB is a DEF, because laypnr's databases do not load in openroad.
-HANDOFF_DB ?= build/flow/place/dravite_vqe.def
-HANDOFF_NETLIST ?= build/flow/place/dravite_vqe.v
+HANDOFF_DB ?= $(BUILD)/place/dravite_vqe.def
+HANDOFF_NETLIST ?= $(BUILD)/place/dravite_vqe.v
 HANDOFF_SPEF ?=
 HANDOFF_SDC ?= constraints/func.sdc
-HANDOFF_DIR := build/reports
+HANDOFF_DIR := $(OUT)/reports
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_MACROS := fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_128x64
 HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit

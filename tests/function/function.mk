@@ -5,11 +5,15 @@
 FUNCTION_DIR := $(OUT)/function_points
 FUNCTION_BENCH := tb/vqe_directed_tb.sv
 FUNCTION_LIMIT := 640
+# The UHD 60p derivative's limit at its 21 lanes
+FUNCTION_LIMIT_21 := 533
+function_limit = $(or $(FUNCTION_LIMIT_$(1)),$(FUNCTION_LIMIT))
 
 # Narrowest frame width, in blocks, that meets the rate limit at each lane count
 # (Dravite-VQE integration notes, section Throughput).
 FUNCTION_NARROWEST_17 := 1
 FUNCTION_NARROWEST_18 := 2
+FUNCTION_NARROWEST_21 := 2
 FUNCTION_NARROWEST_24 := 1
 
 # $(call directed_run,LOG NAME,LANES,PLUSARGS AND DEFINES)
@@ -46,7 +50,7 @@ endef
 # SUSTAINED RATE BY FRAME WIDTH
 # $(call rate_run,LANES,WIDTH,MORE PLUSARGS): prints the figure as an INFO line.
 define rate_run
-	@$(call directed_run,rate_lanes$(1)_width$(2),$(1),+test=rate +width=$(2) +limit=$(FUNCTION_LIMIT) $(3)); \
+	@$(call directed_run,rate_lanes$(1)_width$(2),$(1),+test=rate +width=$(2) +limit=$(call function_limit,$(1)) $(3)); \
 	figure=$$(grep -m 1 '^FIGURE cycles_per_block' $(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log | cut -d ' ' -f 3); \
 	if [ -z "$$figure" ] || ! grep -q '^RUN PASS' $(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log; then \
 	  echo "FAIL rate LANES=$(1) width $(2): no figure ($(FUNCTION_DIR)/rate_lanes$(1)_width$(2).log)"; \
@@ -61,10 +65,10 @@ define rate_verdict
 	at=$$(grep -m 1 '^FIGURE cycles_per_block' $(FUNCTION_DIR)/rate_lanes$(1)_width$$narrow.log 2>/dev/null | cut -d ' ' -f 3); \
 	below=$$( [ $$narrow -gt 1 ] && grep -m 1 '^FIGURE cycles_per_block' \
 	  $(FUNCTION_DIR)/rate_lanes$(1)_width$$((narrow - 1)).log 2>/dev/null | cut -d ' ' -f 3); \
-	if [ -n "$$at" ] && [ $$at -le $(FUNCTION_LIMIT) ] && { [ $$narrow -eq 1 ] || { [ -n "$$below" ] && [ $$below -gt $(FUNCTION_LIMIT) ]; }; }; \
+	if [ -n "$$at" ] && [ $$at -le $(call function_limit,$(1)) ] && { [ $$narrow -eq 1 ] || { [ -n "$$below" ] && [ $$below -gt $(call function_limit,$(1)) ]; }; }; \
 	then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict rate LANES=$(1): narrowest width $$narrow at $${at:-none} cycles per block$$( [ $$narrow -gt 1 ] && \
-	  echo ", width $$((narrow - 1)) at $${below:-none}"), limit $(FUNCTION_LIMIT)"
+	  echo ", width $$((narrow - 1)) at $${below:-none}"), limit $(call function_limit,$(1))"
 endef
 
 # The verdict lines of a target's log, and its exit: non-zero on any FAIL line.
@@ -95,9 +99,13 @@ function-points-runs:
 	$(call rate_run,18,240,+height=1 +frames=1)
 	$(call rate_run,17,1,)
 	$(call rate_run,24,1,)
+	$(call rate_run,21,1,)
+	$(call rate_run,21,2,)
+	$(call rate_run,21,240,+height=1 +frames=1)
 	$(call rate_verdict,18)
 	$(call rate_verdict,17)
 	$(call rate_verdict,24)
+	$(call rate_verdict,21)
 
 # PLANTED TIMINGS
 # The start gated by a pending clear of ENABLE (the proposed repair) must pass the

@@ -17,15 +17,19 @@ MUTANT_CONTROLS := lane-control pooling-control rows-control lane-gate-control g
 # compared cycles.
 mutant_depth = $(if $(filter vqe_sad_lane,$(mutant_$(1)_module)),4,6)
 
+# The lane harnesses are written for 18 lanes; a build with LANES set proves them
+# at its own lane count.
+MUTANT_LANES := $(if $(LANES),-G LANES=$(LANES))
+
 mutant_4_module := vqe_sad_lane
 mutant_4_harness := lane_reset_proof
-mutant_4_options := -G INDEX=4 -G ROWS_AFTER_LOAD=1
+mutant_4_options := -G INDEX=4 -G ROWS_AFTER_LOAD=1 $(MUTANT_LANES)
 mutant_30_module := vqe_sad_lane
 mutant_30_harness := lane_reset_proof
-mutant_30_options := -G INDEX=7
+mutant_30_options := -G INDEX=7 $(MUTANT_LANES)
 mutant_lane-control_module := vqe_sad_lane
 mutant_lane-control_harness := lane_reset_proof
-mutant_lane-control_options := -G INDEX=7
+mutant_lane-control_options := -G INDEX=7 $(MUTANT_LANES)
 mutant_29_module := vqe_pooling
 mutant_29_harness := pooling_reset_proof
 mutant_29_files := tests/mutants/fakeram7_128x64_cut.sv rtl/vqe_sram_128x64.sv rtl/vqe_clock_gate.sv \
@@ -73,7 +77,7 @@ define rows_proof
 	  "[options]" "mode prove" "multiclock on" "" \
 	  "[engines]" "abc pdr" "" \
 	  "[script]" \
-	  "read_slang -G LANE=4 --top lane_rows_proof lane_rows_proof.sv $(notdir $(rows_files))" \
+	  "read_slang -G LANE=4 $(MUTANT_LANES) --top lane_rows_proof lane_rows_proof.sv $(notdir $(rows_files))" \
 	  "chformal -remove t:\$$check a:src=*vqe_* %i" \
 	  "prep -top lane_rows_proof" "" \
 	  "[files]" $(addprefix $(abspath $(MUTANT_DIR)/$(1))/,lane_rows_proof.sv $(notdir $(rows_files))) \
@@ -115,7 +119,7 @@ define gate_proof
 	  "[options]" "mode prove" "multiclock on" "depth $(GATE_DEPTH)" "" \
 	  "[engines]" "smtbmc yices" "" \
 	  "[script]" \
-	  "read_slang -G LANE=2 --top lane_gate_proof lane_gate_proof.sv $(notdir $(gate_files)) vqe_clock_gate_mutant.sv" \
+	  "read_slang -G LANE=2 $(MUTANT_LANES) --top lane_gate_proof lane_gate_proof.sv $(notdir $(gate_files)) vqe_clock_gate_mutant.sv" \
 	  "chformal -remove t:\$$check a:src=*vqe_* %i" \
 	  "prep -top lane_gate_proof" "" \
 	  "[files]" $(addprefix $(abspath $(MUTANT_DIR)/$(1))/,lane_gate_proof.sv $(notdir $(gate_files)) vqe_clock_gate_mutant.sv) \
@@ -135,7 +139,7 @@ define gate_context_proof
 	  "[options]" "mode prove" "multiclock on" "" \
 	  "[engines]" "abc pdr" "" \
 	  "[script]" \
-	  "read_slang -G LANE=2 --top lane_gate_context_proof lane_gate_context_proof.sv $(notdir $(context_files))" \
+	  "read_slang -G LANE=2 $(MUTANT_LANES) --top lane_gate_context_proof lane_gate_context_proof.sv $(notdir $(context_files))" \
 	  "chformal -remove t:\$$check a:src=*vqe_* %i" \
 	  "prep -top lane_gate_context_proof" "memory_map" "" \
 	  "[files]" $(addprefix $(abspath $(MUTANT_DIR)/$(1))/,lane_gate_context_proof.sv $(notdir $(context_files))) \

@@ -128,6 +128,30 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Sign-off wants every port with loads to meet one buffer or inverter alone. Timing
+# repair in placement can take a port's buffer out, so such a port is counted as a
+# violation here and gets a buffer of the flow's port type beside its pin.
+proc unbuffered_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 &&
+        [regexp {^(BUF|INV|TIE)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend ports $bterm
+  }
+  return $ports
+}
+
 # ROUTED LAYOUT AS IT STANDS
 set ::found {}
 set before_def $results/eco_5_route.def
@@ -137,6 +161,10 @@ extract_to $before_def $before_spef
 step_done "extraction"
 set violations [check_views $before_def $before_spef before]
 step_done "timing views"
+set unbuffered [unbuffered_ports $block]
+note "before ports: [llength $unbuffered] with logic and no buffer[join [lmap bterm $unbuffered {
+  string cat " " [$bterm getName]}] {}]"
+incr violations [llength $unbuffered]
 
 # A copy keeps its source's date, which would leave make rerunning the stage, so the
 # copies are dated now.
@@ -185,6 +213,20 @@ step_done "parasitics and snapshot"
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm $unbuffered {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT"} {
+    utl::error FLW 1109 "output port $name is driven by logic with no buffer, which this stage does not repair"
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name eco_port_buffer_[regsub -all {[][]} $name _] -net_name eco_port_net_[regsub -all {[][]} $name _]
+}
 
 if {[dict get $::found limits] > 0} {
   repair_design
@@ -338,6 +380,9 @@ extract_to $after_def $after_spef
 step_done "extraction"
 set violations [check_views $after_def $after_spef after]
 step_done "timing views"
+set unbuffered [unbuffered_ports $block]
+note "after ports: [llength $unbuffered] with logic and no buffer"
+incr violations [llength $unbuffered]
 if {$violations > 0} {
   note "$violations violations left after the repair"
   write_report

@@ -458,9 +458,9 @@ doc-pictures:
 	  test -f $$picture || { echo "no $$picture: make picture, make routed-picture and make spare-picture build it"; \
 	  exit 1; }; done
 	mkdir -p $(DOC_IMAGES)
-	magick $(DOC_PLACED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/placed_layout.png
-	magick $(DOC_ROUTED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/routed_layout.png
-	magick $(DOC_SPARE_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/spare_cells.png
+	magick $(DOC_PLACED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/placed_layout$(VARIANT_SUFFIX).png
+	magick $(DOC_ROUTED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/routed_layout$(VARIANT_SUFFIX).png
+	magick $(DOC_SPARE_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/spare_cells$(VARIANT_SUFFIX).png
 
 # CHECKS
 .PHONY: check-floorplan equiv signoff-function signoff-early

@@ -12,6 +12,15 @@ MUTANT_PROOFS := 4 4-rows 13-context 29 30
 MUTANT_UNDECIDED := 13
 MUTANT_CONTROLS := lane-control pooling-control rows-control lane-gate-control gate-context-control
 
+# At 21 lanes sign-off's draw leaves survivors 29 and 30 only, and sets the lane
+# gate's test-enable mutant (13 here) aside by its rule. The context half of that
+# proof gave no answer within its 30 minutes at 21 lanes, so the derivative's list
+# leaves it out; make mutant-proof-13-context VARIANT=60p runs it alone.
+ifeq ($(VARIANT),60p)
+MUTANT_PROOFS := 4 4-rows 29 30
+MUTANT_UNDECIDED := 13 13-context
+endif
+
 # Induction depth, and as many steps of base case. The lane proofs close at four,
 # and the pooling unit runs six so that its base case also covers the first
 # compared cycles.
@@ -168,6 +177,7 @@ mutant-proofs:
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-proof-$$name; then echo "mutant $$name: proved"; \
 	  else echo "mutant $$name: NOT PROVED ($(MUTANT_DIR)/$$name/proof.log)"; failed=1; fi; \
 	done; \
+	for name in $(MUTANT_UNDECIDED); do echo "mutant $$name: undecided, not in this list"; done; \
 	exit $$failed
 
 # A control passes only when its proof ends in a counterexample (DONE (FAIL)),

@@ -6,10 +6,10 @@
 # typical ctrl_clk: 369 registers
 # fast core_clk: 16412 registers
 # fast ctrl_clk: 369 registers
-set ::vqe_clock_layout dc67230b294dd1e69f4d795253c05b76da3d4d506a66ed918fca8f94eaaedc0b
+set ::vqe_clock_layout 8f4df52c24cd36004cbb635aabec54a3a011823f60ec9a989c055828679d0328
 dict set ::vqe_clock_reference slow core_clk {212.022 253.746}
-dict set ::vqe_clock_reference slow ctrl_clk {225.881 267.479}
+dict set ::vqe_clock_reference slow ctrl_clk {225.882 267.481}
 dict set ::vqe_clock_reference typical core_clk {162.836 187.593}
-dict set ::vqe_clock_reference typical ctrl_clk {175.270 199.400}
+dict set ::vqe_clock_reference typical ctrl_clk {175.271 199.401}
 dict set ::vqe_clock_reference fast core_clk {135.927 155.907}
-dict set ::vqe_clock_reference fast ctrl_clk {147.108 166.849}
+dict set ::vqe_clock_reference fast ctrl_clk {147.109 166.850}

@@ -9,7 +9,9 @@ findings of the review of the SRAM clock gates of release 1.1, read against the
 plan, the interface and the RTL before any layout was built, and rows ER-1 to
 ER-15 the findings of the review of the plan's ECO readiness for release 1.2.
 Row FR-1 is a finding of the review of the function of release 1.2 against the
-interface, and it is open. Every other fix is in Dravite-VQE plan and
+interface, and it is open. Rows UR-1 to UR-13 are the findings of the review of the plan's
+UHD 60p derivative (section UHD 60p derivative) against the rest of the plan and the
+RTL at 21 lanes; UR-2 and UR-8 are open. Every other fix is in Dravite-VQE plan and
 Dravite-VQE interface as they stand. The
 runs named in rows DR-1 to GR-11 have been run on release 1.1, and those in the
 ER rows on the layouts that their run records name. Where a row says open,
@@ -467,3 +469,116 @@ nothing covers that part yet.
      - ``make function-points`` (fails at 17, 18 and 24 lanes, by a write and
        by a control reset), ``make function-points-test`` (the start gated as
        in the fix passes), run record function-points
+   * - UR-1
+     - The plan said a frame one block wide meets 533 cycles per block at 21
+       lanes. It runs at 546, and a frame two blocks wide at 522.
+     - medium
+     - The plan and Dravite-VQE integration notes, section UHD 60p derivative
+       state that the derivative meets 533 from two blocks wide, as the 50p
+       block meets 640 from two blocks wide.
+     - ``make function-points`` (rate at 21 lanes for frames 1, 2 and 240
+       blocks wide, narrowest width 2 against 533), run record
+       60p-function-01
+   * - UR-2
+     - The derivative routes at 55.8% on the 50p outline, against the
+       requirements' 52% at RTL freeze, and the layout checks' target was set
+       to 56% for it without a word on the departure.
+     - high
+     - None in the layout. The derivative's limits fix the 50p outline (die
+       at most 41,950 um2), and at 52% its cells and macros would need about
+       43,130 um2 of core. The plan and the README state the departure, and
+       the 52% item stays open for the derivative.
+     - layout checks (55.8% against the derivative's 56% +/- 2), README open
+       items
+   * - UR-3
+     - The derivative's sign-off configuration named a clock reference that
+       was not yet committed, so its sign-off and hand-off could not run.
+     - high
+     - ``make clock-reference VARIANT=60p`` wrote it from the first layout,
+       and it is committed. The sign-off step fails while the file is of
+       another DEF.
+     - 60p-signoff-02 and the release run from a clean checkout
+   * - UR-4
+     - Runs that the section cited had no records, and the power and drop
+       figures were promised without a run.
+     - medium
+     - Run records 60p-route-01 (with the sign-off runs 60p-signoff-01 and
+       60p-signoff-02) and 60p-function-01, and the README's table of the
+       derivative against the 50p block.
+     - those records
+   * - UR-5
+     - The timing text rested on placement and the ECO stage's views, and left
+       out two broadcasts that grow with the lane count: ``pass_load`` and
+       ``pass_index`` from one aligner register each to the select tables of
+       all 21 lanes, and ``lane_clock_next`` to 21 enable flops. Synthesis
+       estimated lane 18 to ``candidate[4]`` at -6.6 ps.
+     - medium
+     - The section names these paths, and sign-off's setup at SS with ageing
+       and hold at FF in both modes are the figures.
+     - 60p-signoff-02 (setup +37.4 ps at SS aged on lane 3's row tree, hold
+       +3.1 ps at FF on ``axil_wdata[1]``; none of these paths among the worst)
+   * - UR-6
+     - The power text had the SRAMs and the aligner doing about 20% more work
+       a second. Window-bank enables per cycle are 1.93 at 21 lanes against
+       1.94 at 18, and block-buffer enables 0.93 against 0.94; only the lanes
+       do more (20.2 lane cycles per cycle against 17.5). Idle power is mostly
+       the clock of ungated registers and the trunk, not leakage.
+     - medium
+     - The section is rewritten from the access counts, and idle and
+       sustained power are measured.
+     - idle-power report on 60p-route-01, sign-off's power figure
+   * - UR-7
+     - Three more lane gates across a denser array were judged only from the
+       tree step's log.
+     - medium
+     - The clock and transition reports ran on the derivative's layout.
+     - clock report (skew 50.5 ps, insertion 273.0 ps, trunk 99.7% overall
+       and at least 99.3% per gate), transition report, run record
+       60p-route-01
+   * - UR-8
+     - Both builds' views carry the cell name ``dravite_vqe`` and the same
+       abstract, so a 50p timing model paired with the derivative's GDS passes
+       every pin and abstract check, and a GDS merge holding both collides.
+     - medium
+     - Open in part. Dravite-VQE integration notes, section UHD 60p
+       derivative state the name, that a chip holds one build or the other,
+       and that the views are told apart by the hand-off's SHA256SUMS (with
+       the layout's DEF and GDS sums) and by ID. No view is renamed.
+     - ``make handoff-compare`` of the derivative's abstract against the 50p
+       block's (run record 60p-handoff-01); none for a renamed cell
+   * - UR-9
+     - The section said the builds share every check. The design
+       description, the limits, the clock reference, the layout checks'
+       utilization target and the rate limit of the function points differ.
+     - low
+     - The section lists what differs.
+     - none needed
+   * - UR-10
+     - The section called the rise in hold buffers in line with the added
+       registers, which nothing showed. From route-14 to route-16 the count
+       rose with no register added.
+     - low
+     - Replaced by the hold buffers by class.
+     - hold classes on 60p-route-01 (register to register 871 against 444 in
+       route-16, SRAM inputs 805 against 869, ports 831 against 843)
+   * - UR-11
+     - The search schedule said the last pass of every value above 17 scores
+       offset 288 alone. That holds at 18 and 24 lanes only; at 21 the last
+       pass scores offsets 273 to 288, all of vertical offset 16.
+     - low
+     - Text corrected; the pass is 16 cycles long at every value above 17.
+     - the testbench's search-cycle count (480 at 21 lanes) in every run
+   * - UR-12
+     - The section said the 134,000-cell ceiling leaves about half of it free,
+       which reads as a statement on sign-off's size check.
+     - low
+     - The section gives the synthesized count against the ceiling only.
+     - sign-off's size check in 60p-signoff-02 (67,607 cells, buffers and ties
+       aside)
+   * - UR-13
+     - The section said five lane groups of at most five lanes, as at 18. At
+       18 lanes there are four groups (5, 4, 5 and 4 lanes), at 21 five (5, 4,
+       4, 4 and 4).
+     - low
+     - Text corrected.
+     - none needed

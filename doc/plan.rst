@@ -371,8 +371,8 @@ select, and use the general per-pass column and tap select for the other values.
      - 224
      - 464
 
-The last pass of every value above 17 scores offset 288 alone, so it is 16
-cycles long.
+Above 17 the last pass scores only offsets of vertical offset 16 (offset 288
+alone at 18 and 24 lanes, offsets 273 to 288 at 21), so it is 16 cycles long.
 
 Block order
 ~~~~~~~~~~~
@@ -1281,6 +1281,143 @@ slack, and fails when a pair differs by more than 1 ps or an end is missing. On
 signoff-11's layout the largest difference was 0.001 ps (run record eco-02).
 Hold at SS and setup at FF are not compared. The ends that a change touches are
 judged by the views' full recheck, in which any miss fails.
+
+
+UHD 60p derivative
+------------------
+
+The 50p block meets UHD 50p: a 16x16 block every 679 cycles at 1.1 GHz,
+against which the specification sets 640 and the block at 18 lanes takes 594.
+UHD at 59.94 and 60 frames per second needs 32,400 blocks 60 times a second,
+one every 566 cycles at the same clock, and at the specification's share of
+the budget (640 of 679) at most 533. The derivative ``dravite_vqe_60p`` meets
+that with the specification's size parameter alone: the same RTL, constraints,
+flow and scripts, built with ``LANES`` = 21, on the 50p block's outline, pins,
+grid and clocks, so that the engines of a 60p encoder take the same slots on
+the die. Its limits are the 50p block's, with a cell ceiling of 134,000 (twice
+a 67,000-cell estimate at 21 lanes), a rate of at most 533 cycles per block and
+the die at most 41,950 um2.
+
+Lane count
+~~~~~~~~~~
+
+From the pass table (section Search schedule), 19 lanes take 560 cycles per
+block and miss 533. 20 lanes take 528 and leave 5 cycles for the row starts,
+which add about 50/W cycles for a frame W blocks wide (section Throughput), so
+they would miss at frames about 10 blocks wide or narrower. 21 lanes search in
+14 passes (10 of 17 cycles, 3 of 18 and 1 of 16), 240 cycles a search and at
+most 496 cycles per block with all 16 write bubbles, and 22 lanes gain nothing
+on that. The derivative therefore has 21 lanes. Like 18, 21 is above 17, so
+every lane already has the per-pass column and tap select, and nothing in the
+RTL is new.
+
+The testbench's sustained run at 21 lanes gives 498 cycles per block and a
+record latency of 14 cycles, against 533 and 16 (run record 60p-function-01).
+By frame width the derivative takes 497 cycles per block over a UHD row, 522
+at two blocks wide and 546 at one block wide, so it meets 533 from two blocks
+wide, as the 50p block meets 640 from two blocks wide.
+
+Size
+~~~~
+
+The flow's synthesis at 21 lanes gives 68,217 cells, 16,781 of them
+registers, and 18,636 um2 with the seven macros, 10,399 um2 of standard cells
+(run record 60p-route-01), against 60,206 cells and 9,146 um2 at 18 lanes
+(synth-08). Each of the three added lanes costs about 2,670 cells, with its
+share of the aligner's fifth lane-group copy and the wider minimum. The count
+is 1.8% above the 67,000-cell estimate, so the planned size of the derivative
+is corrected to about 68,200 cells at synthesis, about half of the 134,000-cell
+ceiling.
+
+On the 50p block's core of 245.43 by 163.62 um (40,157 um2), the derivative
+places 13,829 um2 of standard cells with taps, 55.0% with the macros, and
+routes at 14,190 um2, 55.8%, against 51.8% for the 50p block (route-16). The
+requirements set 52% at RTL freeze, which derived the 50p outline. At 21 lanes
+52% would need about 43,130 um2 of core, more than the derivative's die limit
+allows, so the derivative keeps the 50p outline at 55.8% and the layout checks
+hold it to 56% +/- 2. That departure from the 52% rule stays open. The spare
+cells are the same 137 clusters and 269.7 um2, 1.90% of the derivative's
+standard-cell area (2.14% at 18 lanes), with a whole cluster within 19.55 um of
+every standard cell.
+
+Floorplan
+~~~~~~~~~
+
+Nothing in the floorplan moves. The macro, pin, grid, spare-cell and clock
+scripts find their objects by name on the same core, so the window banks, the
+block buffer and the row-above and tile buffers stand where the 50p block has
+them, every signal pin stands where release 1.0 put it, and the 137 spare
+clusters keep their grid. The three added lanes go into the lane array, which
+the placer widens between the aligner's distribution registers, east of the
+window banks, and the best-match unit toward the east edge. The lanes read no
+SRAM. A window bank and the block buffer still give one row a search cycle to
+the aligner, and only the aligner's copies of that row fan out to five lane
+groups (5, 4, 4, 4 and 4 lanes) instead of four (5, 4, 5 and 4).
+
+Memory accesses per block fall with the number of passes. Each search cycle
+still reads one window row from both banks of the search's frame type and, in
+pass cycles 0 to 15, one block row, so no SRAM port sees a new pattern or a
+faster cycle. A block has 2 x 240 = 480 search cycles (576 at 18 lanes), the
+block buffer is enabled 32P + 16 = 464 times per block (560), and the fill
+stream still writes one strip of each type per block, in the other type's
+search. Per cycle of the sustained run that is 1.93 window-bank enables and
+0.93 block-buffer enables, against 1.94 and 0.94 at 18 lanes.
+
+Timing
+~~~~~~
+
+These paths grow with the lane count:
+
+- the aligner's group copies of the window and block rows, now five;
+- the first minimum stage, which reduces 21 lanes to 6 candidates in two
+  compare levels, as it reduces 18 to 5;
+- the second minimum stage, which compares 7 entries all against all instead
+  of 6, still one comparator deep;
+- ``pass_load`` and ``pass_index``, each from one aligner register to the
+  select tables of all 21 lanes;
+- the lane clock enable, from one scheduler register to the 21 lane gates'
+  enable flops.
+
+Synthesis estimated lane 18 into the candidate registers 6.6 ps short, and
+placement met it. The derivative's worst setup and hold paths at sign-off are
+in run record 60p-route-01.
+
+Hold and congestion
+~~~~~~~~~~~~~~~~~~~
+
+Hold repair after the tree inserted 2,546 buffers, against 2,189 in route-16.
+By class, register-to-register paths took 871 (444 in route-16), SRAM inputs
+805 (869) and ports 831 (843). Global routing of the derivative leaves 2 gcell
+edges over the router's reserve, as route-16 does, none short of tracks.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAMs and the aligner do the same work per cycle as at 18 lanes (section
+Floorplan above), while the lanes run 20.2 lane cycles per core cycle against
+17.5, since a block's 289 offsets of each search now take 480 search cycles
+instead of 576. Sustained power therefore rises by a few percent, mostly in
+the lane array. Idle power is mostly the clock of the ungated registers and the
+trunk (section Power), and the derivative adds three lane gates with their
+enable flops and a longer trunk, so the idle share stays near the 50p block's.
+The grid is unchanged, and the static drop scales with the total current.
+The figures are in run record 60p-route-01.
+
+What the two builds share
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two builds share the RTL, the constraints of both modes, the flow
+configuration and its scripts, the spare-cell grid, the metal revision field
+(its eight tie cells keep their names) and the project's checks. The variant
+is chosen by ``make VARIANT=60p``, which sets ``LANES`` to 21 and builds under
+``build/60p/``. What differs is the design description (the same files with
+``VQE_LANES=21``), the sign-off configuration with the derivative's limits,
+the clock reference fixed from the derivative's layout, the layout checks'
+utilization target and the rate limit of the function points; ``make`` alone
+builds the 50p block as released. ID reads 0x56510015 on the derivative, its
+bits 7:0 being the lane count, against 0x56510012 on the 50p block, so software
+tells the two apart. Every view of both builds carries the cell name
+``dravite_vqe`` (Dravite-VQE integration notes, section UHD 60p derivative).
 
 
 Verification

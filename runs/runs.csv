@@ -70,3 +70,8 @@ signoff-16,2026-12-22,ce959ea,make signoff SIGNOFF_FLAGS=--release from a clean 
 ci18,2026-12-22,9fdf34f,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 876 s),,,,,,,
 handoff-07,2026-12-22,9fdf34f,make handoff handoff-readback and both check tests and make handoff-compare from a clean checkout (all PASS; 22 views; every SDC check +0.0 ps; read-back -2.7 to +1.5 ps),23.0,0.0,2.1,,,,
 signoff-17,2026-12-22,9fdf34f,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 0 of 13 steps failed; same DEF; 74 min on a shared machine),29.6,0.0,1.4,2 (0 short of tracks),0,20683,84400
+60p-route-01,2026-12-22,b4443bf,make final VARIANT=60p (21 lanes on the 50p outline; DEF dc67230b...; ECO views +37.4 setup and +4.2 hold),37.4,0.0,4.2,2 (0 short of tracks),0,14190,95354
+60p-signoff-01,2026-12-22,66f0daa,signoff run --record on 60p-route-01 (SIGNOFF FAIL; electrical port_buffers: axil_araddr[6] unbuffered),37.4,0.0,3.1,,0,14063,68210
+60p-function-01,2026-12-22,704dc6d,locked testbench at 17 18 21 24 lanes and sign-off's function checks at 21 (498 cycles per block; latency 14; mutants 28/30 and 19/20),,,,,,,
+60p-route-02,2026-12-23,f879f0d,make final VARIANT=60p with the ECO stage's port buffer (DEF 8f4df52c...),37.4,0.0,4.2,2 (0 short of tracks),0,14190,95355
+60p-signoff-02,2026-12-23,a383377,signoff run --record on 60p-route-02 (SIGNOFF PASS; 28 passed),37.4,0.0,3.1,2 (0 short of tracks),0,14063,68210

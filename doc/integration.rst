@@ -701,7 +701,36 @@ the UHD-wide one. The figures come from ``make function-points`` on the RTL.
 
 At the built 18 lanes the limit holds for frames two or more blocks wide, and a
 frame one block wide misses it by 2 cycles. At 17 and 24 lanes it holds for
-every width. The run's target checks that the narrowest width meets the limit
+every width. The UHD 60p derivative at 21 lanes (section UHD 60p derivative) is
+held to 533 cycles per block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - ``LANES``
+     - Frame (blocks)
+     - Blocks measured
+     - Cycles per block
+     - Limit of 533
+   * - 21
+     - 1 x 60
+     - 120
+     - 546
+     - missed
+   * - 21
+     - 2 x 30
+     - 120
+     - 522
+     - met
+   * - 21
+     - 240 x 1
+     - 240
+     - 497
+     - met
+
+So the derivative, like the 50p block, meets its limit from frames two blocks
+wide. The run's target checks that the narrowest width meets the limit
 and that the width below it misses, so a change of the rate shows as a failure.
 
 
@@ -730,6 +759,74 @@ plan, section ECO readiness). For the chip team that means three things.
   are written again for it.
 
 
+UHD 60p derivative
+------------------
+
+The derivative is the same block at 21 SAD lanes for UHD at 59.94 and 60 frames
+per second (Dravite-VQE plan, section UHD 60p derivative). It takes the 50p
+block's slot unchanged: the die, the 610 signal pins with their layers and
+places, the M8 and M9 grid with its M9 supply pins, the clock and reset pins and
+the scan ports are those of sections Pins and Power, and its abstract is
+identical to the 50p block's shape for shape (``make handoff-compare``, run record
+60p-handoff-01). ``make handoff VARIANT=60p`` writes its views into
+``build/60p/handoff/`` with the file names and contents of section Views.
+
+The views keep the cell name ``dravite_vqe``, because the testbench and sign-off
+take the design by that name. A chip holds one build or the other in its four
+engine slots, and the chip team tells the two sets apart by their SHA256SUMS,
+whose header gives the sums of the layout's DEF and GDS, and at run time by ID,
+which reads 0x56510015 on the derivative and 0x56510012 on the 50p block. A
+library that must hold both builds needs one of them renamed, and this release
+renames none.
+
+These figures differ from the 50p block's. The derivative's come from its
+layout 60p-route-02, its release run 60p-signoff-03 and its hand-off
+60p-handoff-01, the 50p block's from route-16, signoff-17 and handoff-07:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 50p block
+     - 60p derivative
+   * - lanes, cycles per block (sustained), record latency
+     - 18, 594, 14
+     - 21, 498, 14
+   * - standard cells placed, of them spare cells
+     - 84,400, 2,466
+     - 95,355, 2,466
+   * - setup at SS aged, hold at FF (sign-off)
+     - +29.6 ps, +1.4 ps
+     - +37.4 ps, +3.1 ps
+   * - mean late clock arrival at SS aged, ``core_clk`` / ``ctrl_clk``
+     - 251.8 / 267.8 ps
+     - 253.7 / 267.5 ps
+   * - clock skew and insertion at SS aged (clock report)
+     - 53.9 ps, 270.4 ps
+     - 50.5 ps, 273.0 ps
+   * - power on the workload at TT (sign-off)
+     - 80.39 mW
+     - 88.29 mW
+   * - idle against sustained, standard cells / whole block (TT)
+     - 7.1% / 7.4%
+     - 6.4% / 6.8%
+   * - static drop, VDD / VSS (sign-off)
+     - 0.82% / 0.73%
+     - 0.94% / 0.88%
+   * - hold buffers
+     - 2,189
+     - 2,546
+   * - ID
+     - 0x56510012
+     - 0x56510015
+
+Everything else in these notes holds for the derivative as written, with
+figures from its own runs where they are measured again: the port budgets count
+from its own clock reference (``constraints/clock_reference_60p.tcl``), and its
+scan chains hold other registers in another order, given in its own
+``dravite_vqe_scan_chains.txt``.
+
 Known limits
 ------------
 
@@ -737,6 +834,9 @@ Known limits
   are estimates at every corner.
 - At 18 lanes a frame one block wide runs at 642 cycles per block, above the
   limit of 640 (section Throughput).
+- The UHD 60p derivative runs a frame one block wide at 546 cycles per block,
+  above its limit of 533 (section Throughput), and its views carry the same cell
+  name as the 50p block's (section UHD 60p derivative).
 - ENABLE cleared by a write or a control reset that takes effect at the edge
   ending a block's start cycle does not stop that block. It runs both searches
   and both input streams keep handshaking until its last search cycle, which

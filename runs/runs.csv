@@ -75,3 +75,6 @@ signoff-17,2026-12-22,9fdf34f,make signoff SIGNOFF_FLAGS=--release from a clean 
 60p-function-01,2026-12-22,704dc6d,locked testbench at 17 18 21 24 lanes and sign-off's function checks at 21 (498 cycles per block; latency 14; mutants 28/30 and 19/20),,,,,,,
 60p-route-02,2026-12-23,f879f0d,make final VARIANT=60p with the ECO stage's port buffer (DEF 8f4df52c...),37.4,0.0,4.2,2 (0 short of tracks),0,14190,95355
 60p-signoff-02,2026-12-23,a383377,signoff run --record on 60p-route-02 (SIGNOFF PASS; 28 passed),37.4,0.0,3.1,2 (0 short of tracks),0,14063,68210
+ci19,2026-12-23,adabd92,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 945 s; shared machine),,,,,,,
+60p-handoff-01,2026-12-23,adabd92,make handoff handoff-readback VARIANT=60p and both check tests and make handoff-compare from a clean checkout (all PASS; 22 views; every SDC check +0.0 ps; read-back -1.9 to +1.6 ps; abstract identical to the 50p block's),,,,,,,
+60p-signoff-03,2026-12-23,adabd92,make signoff VARIANT=60p SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 29 passed; 0 of 13 steps failed; same DEF as 60p-route-02; 108 min on a shared machine),37.4,0.0,3.1,2 (0 short of tracks),0,14063,68210

@@ -9,7 +9,9 @@ error to the rate controller as a 64-bit record at once. The errors are pooled i
 on ASAP7, with a 1.1 GHz core clock at the slow corner with ageing, 18 SAD lanes,
 about 60,000 standard cells at synthesis and seven single-port SRAMs. Release 1.2
 adds 137 clusters of spare cells and a metal revision field, so that a late change
-can be made in the metal layers alone.
+can be made in the metal layers alone. Release 1.3 adds the UHD 60p derivative,
+the same RTL at 21 lanes in the same outline and pins (section UHD 60p
+derivative).
 
 ![Routed layout](doc/images/routed_layout.png)
 
@@ -17,7 +19,8 @@ The picture is the routed layout of run route-16 on the 245.43 x 163.62 um core:
 the four window banks along the north-west, the block buffer at the south-west,
 the row-above and tile buffers on the east edge, and the clock trunk on M6 and M7.
 Each SRAM has its own clock gate beside its clock pin. The spare clusters are
-spread over every row (doc/images/spare_cells.png).
+spread over every row (doc/images/spare_cells.png). The derivative's routed layout, 60p-route-02, is
+doc/images/routed_layout_60p.png.
 
 ## Targets and results
 
@@ -61,12 +64,101 @@ The layout carries 2,189 hold buffers (1,717 in route-14), 869 of them on SRAM
 inputs (404) and 843 on port paths (1,041) (run record route-16). Sign-off's
 power figure for the workload is 80.39 mW (80.05 mW in release 1.1).
 
+## UHD 60p derivative (release 1.3)
+
+The derivative is the same RTL at 21 SAD lanes, for encoders of UHD at 59.94
+and 60 frames per second. 32,400 blocks 60 times a second leave 566 cycles per
+block at 1.1 GHz, and the specification's share of that budget (640 of 679) is
+533 (Dravite-VQE plan, section UHD 60p derivative). The derivative keeps the 50p
+block's outline, pins, grid, clock structure, spare clusters and revision field,
+so the four engines of a 60p encoder take the 50p block's slots, and its abstract
+is identical to the 50p block's. Its limits (signoff/dravite_vqe_60p.limits.toml)
+are the 50p limits with a cell ceiling of 134,000, a rate of at most 533 cycles
+per block and the die at most 41,950 um2. No RTL file changed. ID reads
+0x56510015, whose bits 7:0 are the lane count (0x56510012 on the 50p block). The
+views keep the cell name `dravite_vqe` (Dravite-VQE integration notes, section
+UHD 60p derivative).
+
+`make <target> VARIANT=60p` builds and checks the derivative under build/60p/
+with its design description (design_60p.json, the same files with
+`VQE_LANES=21`), its sign-off configuration (signoff/dravite_vqe_60p.toml) and
+its clock reference (constraints/clock_reference_60p.tcl). `make <target>`
+alone builds the 50p block as released, and a clean build of commit f879f0d
+gave route-16's DEF byte for byte (`195f3149...5b1e2df`). The derivative's
+release run, 60p-signoff-03, is `make signoff VARIANT=60p SIGNOFF_FLAGS=--release`
+from a clean checkout of commit adabd92: SIGNOFF PASS (29 passed, the record
+included) and 0 of 13 steps failed, in 108 minutes on a machine shared with the
+hand-off. It built layout 60p-route-02 (DEF
+`8f4df52c...9d0328`), the same DEF as the recorded run 60p-signoff-02. Its
+hand-off, 60p-handoff-01, is `make handoff handoff-readback VARIANT=60p` with
+both check tests and `make handoff-compare` against release 1.2.1's views, from
+a clean checkout of the same commit: every view written and every check and
+read-back passing in 91 minutes on a shared machine, the read-back within -1.9
+to +1.6 ps of flat timing at SS, -0.1 to +1.2 at TT and -0.2 to +0.9 at FF, and
+the abstract identical to the 50p block's (run records 60p-route-01,
+60p-function-01 and 60p-handoff-01).
+
+The 50p figures are those of the table above (route-16, signoff-13 and
+signoff-17). The derivative's come from 60p-route-02 and its release run
+60p-signoff-03, whose sign-off figures equal those of 60p-signoff-02.
+
+| Figure | 50p block | 60p derivative |
+|---|---|---|
+| SAD lanes | 18 | 21 |
+| Sustained rate (limit 640 / 533) | 594 cycles per block | 498 cycles per block |
+| Narrowest frame that meets the limit (`make function-points`) | 2 blocks wide (642 at 1) | 2 blocks wide (546 at 1) |
+| Record latency (limit 16) | 14 cycles | 14 cycles |
+| Cells at synthesis | 60,199 | 68,217 (68,210 in sign-off's count), planned 68,200 |
+| Standard cells placed (layout checks) | 84,400 | 95,355 |
+| Standard-cell area, taps included | 12,574.2 um2 | 14,190.3 um2 |
+| Utilization with macros, die 41,943 um2 | 51.8% | 55.8% (52% not met, see below) |
+| Setup at SS aged | +29.6 ps | +37.4 ps (lane 3's row tree) |
+| Hold at FF | +1.4 ps | +3.1 ps (`axil_wdata[1]` into the register bank) |
+| Hold buffers | 2,189 | 2,546 (871 register to register, 805 SRAM inputs, 831 ports) |
+| Sign-off power on the workload (TT) | 80.39 mW | 88.29 mW |
+| Idle against sustained, standard cells (limit 15%) / whole block (TT) | 7.1% / 7.4% | 6.4% / 6.8% (3.737 mW against 58.031 mW; 4.640 against 67.800) |
+| Idle SRAMs (limit 1.0 mW) | 0.903 mW | 0.903 mW |
+| Static IR drop, VDD / VSS (limit 2%) | 0.82% / 0.73% | 0.94% / 0.88% |
+| Clock skew / insertion at SS aged (limits 80 / 350 ps) | 53.9 / 270.4 ps | 50.5 / 273.0 ps |
+| Clock trunk on M6-M7, overall / least gate (limit 90%) | 99.7% / 99.5% | 99.7% / 99.3% (38 gates) |
+| Max transition, clock / data (limits 60 / 120 ps) | 53.4 / 87.5 ps | 50.3 / 91.4 ps |
+| SLVT share | 5.4% | 5.9% |
+| Spare cells | 137 clusters, 2,466 cells, 269.7 um2 (2.14%) | the same clusters (1.90% of the standard-cell area), worst distance 19.55 um |
+| Coverage, lines / branches | 99.9% / 99.0% | 100% / 99.2% |
+| Mutants, all / control | 26 of 30 / 19 of 20 | 28 of 30 / 19 of 20 |
+| DRC, LVS, routing | clean | clean |
+
+The requirements' 52% utilization at RTL freeze derived the 50p outline. At 21
+lanes it would need about 43,130 um2 of core, more than the derivative's die
+limit allows, so the derivative keeps the 50p outline at 55.8% and the layout
+checks hold it to 56% +/- 2. That departure stays open. The first layout
+(60p-route-01) failed sign-off's port-buffer rule on `axil_araddr[6]`, whose
+buffer the timing repair of placement had taken out (60p-signoff-01); the ECO
+stage now buffers such a port, and the 50p block passes through it unchanged.
+
 ## Status
 
-Release 1.2 is signed off and handed off. Release 1.2.1 (tag `v1.2.1`, commit 9fdf34f) keeps route-16 and adds its hand-off: signoff-17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 9fdf34f, gave SIGNOFF PASS and 0 of 13 steps failed, and handoff-07, `make handoff handoff-readback` from a clean checkout of the same commit, wrote every view and read all three models back (run record handoff-07). signoff/pending is empty. One functional defect is open (FR-1, below).
+Release 1.3 (tag `v1.3`) adds the UHD 60p derivative, signed off
+under the release bars from a clean checkout (60p-signoff-03) and handed off
+(60p-handoff-01), on the 50p block's outline and pins with the locked testbench
+unchanged; the 50p block builds as released. Both runs used commit adabd92, and
+the tagged commit adds only documents and the tools note to it. Release 1.2 is
+signed off and handed off. Release 1.2.1 (tag `v1.2.1`, commit 9fdf34f) keeps route-16 and adds its hand-off: signoff-17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 9fdf34f, gave SIGNOFF PASS and 0 of 13 steps failed, and handoff-07, `make handoff handoff-readback` from a clean checkout of the same commit, wrote every view and read all three models back (run record handoff-07). signoff/pending is empty. One functional defect is open (FR-1, below).
 
 Closed:
 
+- The UHD 60p derivative at 21 lanes (section UHD 60p derivative): the plan's
+  section with the lane count from the pass table and the size corrected to the
+  first synthesis (68,217 cells), its review (Dravite-VQE design review, rows
+  UR-1 to UR-13, UR-2 and UR-8 open), the locked testbench passing all ten runs
+  at 21 lanes and still at 17, 18 and 24, 498 cycles per block against 533 and
+  a latency of 14, coverage and the mutant bars at 21 lanes with no new
+  survivor, the layout on the 50p outline with every pin within 1 nm of release
+  1.0, SIGNOFF PASS under the release bars, and the hand-off read back at SS, TT
+  and FF.
+- The ECO stage buffers a port that meets logic with no buffer, which sign-off's
+  electrical check found on the derivative's first layout (run record
+  60p-route-01).
 - The specification (Dravite-VQE plan and Dravite-VQE interface, in doc/), the
   review table with every finding's test or run (Dravite-VQE design review, rows
   ER-1 to ER-15 for the ECO readiness of release 1.2 and GR-1 to GR-11 for the
@@ -124,6 +216,28 @@ Closed:
   (Dravite-VQE interface, section Requests that meet; `make function-points`).
 
 Open and noticed:
+
+- The derivative's utilization is 55.8% on the 50p outline, against the
+  requirements' 52% at RTL freeze. The derivative's die limit fixes that outline,
+  and 52% at 21 lanes would need about 43,130 um2 of core, so this stays open
+  (design review UR-2). Sign-off does not judge utilization, so it has no
+  pending row.
+- The derivative's views carry the cell name `dravite_vqe`, as the 50p block's
+  do, and their abstracts are identical. A chip holds one build or the other;
+  the sets are told apart by their SHA256SUMS and by ID, and none is renamed
+  (design review UR-8).
+- At 21 lanes a frame one block wide runs at 546 cycles per block, above the
+  derivative's 533; frames two or more blocks wide run at 522 or less.
+- The context half of mutant 13's proof, which closes in about 3 minutes at 18
+  lanes, gave no answer within its 30 minutes at 21 lanes. Sign-off sets that
+  mutant aside at 21 lanes, so the derivative's proof list leaves it out and
+  `make mutant-proofs VARIANT=60p` prints it as undecided (run record
+  60p-function-01).
+- The derivative's register-to-register hold buffers doubled (871 against 444)
+  with 13% more registers, and which register pairs took them was not traced.
+- Timing repair in placement can take a port's buffer out, as it did on the
+  derivative; the ECO stage repairs it after routing, and placement itself was
+  not changed.
 
 - Functional defect FR-1 (Dravite-VQE design review): ENABLE cleared by a write
   or a control reset that takes effect on the control edge ending a block's start
@@ -189,9 +303,10 @@ The test command is `make test` (what CI runs through `.ci/run`). It runs the
 sign-off command on the lock, the design description, the testbench, coverage and the
 mutants, the flow through detailed placement with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on
-the placed DEF, and the floorplan and scan check. It took 15 minutes (876 s, run
-ci18) from a clean checkout of 9fdf34f with an empty environment and HOME, on a
-machine shared with two other runs.
+the placed DEF, and the floorplan and scan check, all on the 50p block. It took
+16 minutes (945 s, run ci19) from a clean checkout of adabd92 with an empty
+environment and HOME, on a machine shared with the derivative's release run and
+hand-off.
 
 `make signoff` rebuilds every stage from an empty build folder to GDS, the ECO
 stage included, and then runs its thirteen steps, each even when an earlier one
@@ -233,6 +348,11 @@ after a write, and the rate by frame width) and `make function-points-test`,
 `make clock-reference` (the clock reference of a new layout, to be committed),
 `make handoff-compare HANDOFF_BASE=...` (the abstract and clock arrivals against
 an earlier hand-off), and each report by its own name.
+
+Every target takes `VARIANT=60p` for the UHD 60p derivative, which builds under
+build/60p/ with its own design description, sign-off configuration and clock
+reference (section UHD 60p derivative). `make sim-lanes21` runs the testbench at
+21 lanes, and `make function-points` covers 21 lanes against 533 cycles per block.
 
 ## Hand-off
 
@@ -383,11 +503,12 @@ closes.
 | rtl/ | the RTL, one module per file |
 | tb/ | the testbench, netlist testbenches and the SRAM and clock-gate models |
 | model/, tests/cases/ | the reference model and the cases it generates |
-| constraints/ | one SDC per mode, and the clock reference of the released layout |
+| constraints/ | one SDC per mode, and the clock reference of each build's released layout |
+| design.json, design_60p.json | the design descriptions of the 50p block and of the 60p derivative |
 | flow/ | the flow configuration and hooks |
 | scripts/ | the project's own checks and reports |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both builds, the locked limits and the pending list |
 | runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
 | tests/mutants/ | the proofs of the mutants that no port shows |
 | tests/sram/ | the SRAM read check's targets and its planted bad takes |

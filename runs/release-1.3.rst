@@ -30,7 +30,7 @@ lanes are 4, 4-rows, 29 and 30, all proved, and the step prints mutants 13 and
 13-context as undecided (run record 60p-function-01). The UHD frame ran at 21
 lanes at 497.2 cycles per block.
 
-The 50p block was not signed off again: no file that its build reads changed in
-a way that reaches its layout, and a clean ``make final`` of commit f879f0d,
-after the last change to a shared flow script, gave route-16's DEF byte for byte.
+The 50p block was not signed off again, since no change reaches its layout.
+Clean ``make final`` builds of commit f879f0d, after the last change to a shared
+flow script, and of commit 299468c gave route-16's DEF byte for byte.
 CI (``.ci/run``, run ci19) passed from a clean checkout of adabd92 in 945 s.

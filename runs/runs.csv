@@ -78,3 +78,5 @@ signoff-17,2026-12-22,9fdf34f,make signoff SIGNOFF_FLAGS=--release from a clean 
 ci19,2026-12-23,adabd92,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 945 s; shared machine),,,,,,,
 60p-handoff-01,2026-12-23,adabd92,make handoff handoff-readback VARIANT=60p and both check tests and make handoff-compare from a clean checkout (all PASS; 22 views; every SDC check +0.0 ps; read-back -1.9 to +1.6 ps; abstract identical to the 50p block's),,,,,,,
 60p-signoff-03,2026-12-23,adabd92,make signoff VARIANT=60p SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 29 passed; 0 of 13 steps failed; same DEF as 60p-route-02; 108 min on a shared machine),37.4,0.0,3.1,2 (0 short of tracks),0,14063,68210
+c50c,2026-12-23,299468c,make final of the 50p block from a clean checkout (DEF 195f3149... as route-16),,,,,,,
+ci20,2026-12-23,299468c,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 921 s; shared with one build),,,,,,,

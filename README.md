@@ -79,12 +79,18 @@ per block and the die at most 41,950 um2. No RTL file changed. ID reads
 views keep the cell name `dravite_vqe` (Dravite-VQE integration notes, section
 UHD 60p derivative).
 
+![Routed layout of the derivative](doc/images/routed_layout_60p.png)
+
+The picture is the derivative's routed layout, 60p-route-02: the macros where
+the 50p block has them, and the lane array in the middle of the core, denser.
+
 `make <target> VARIANT=60p` builds and checks the derivative under build/60p/
 with its design description (design_60p.json, the same files with
 `VQE_LANES=21`), its sign-off configuration (signoff/dravite_vqe_60p.toml) and
 its clock reference (constraints/clock_reference_60p.tcl). `make <target>`
-alone builds the 50p block as released, and a clean build of commit f879f0d
-gave route-16's DEF byte for byte (`195f3149...5b1e2df`). The derivative's
+alone builds the 50p block as released: clean builds of commit f879f0d (the
+last change to a shared flow script) and of commit 299468c gave route-16's DEF
+byte for byte (`195f3149...5b1e2df`). The derivative's
 release run, 60p-signoff-03, is `make signoff VARIANT=60p SIGNOFF_FLAGS=--release`
 from a clean checkout of commit adabd92: SIGNOFF PASS (29 passed, the record
 included) and 0 of 13 steps failed, in 108 minutes on a machine shared with the

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// A metal revision's sign-off sets the revision that ID must read.
+`ifndef VQE_METAL_REVISION
+`define VQE_METAL_REVISION 0
+`endif
+
 `include "vqe_sram_activity.svh"
 
 module vqe_tb;

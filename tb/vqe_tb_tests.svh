@@ -10,7 +10,7 @@
     ctrl_rst_n = 1'b1;
     wait_ctrl(4);
     axil_read(ID, id);
-    if (id[31:16] !== 16'h5651 || id[15:8] !== 8'h00 || id[7:0] < 17 || id[7:0] > 24) begin
+    if (id[31:16] !== 16'h5651 || id[15:8] !== 8'(`VQE_METAL_REVISION) || id[7:0] < 17 || id[7:0] > 24) begin
       fail($sformatf("ID reads 0x%08h", id));
     end else begin
       lanes = id[7:0];
@@ -466,7 +466,7 @@
     rec_end = rec_base[frame + 1];
     restart_request++;
     @(posedge core_clk);
-    axil_expect(ID, {16'h5651, 8'h00, 8'(lanes)}, '1, "ID in the first cycle after the core reset");
+    axil_expect(ID, {16'h5651, 8'(`VQE_METAL_REVISION), 8'(lanes)}, '1, "ID in the first cycle after the core reset");
     frames_completed = 0;
   endtask
 
@@ -703,7 +703,7 @@
     axil_arvalid = 1'b0;
     axil_bready = 1'b0;
     axil_rready = 1'b0;
-    axil_expect(ID, {16'h5651, 8'h00, 8'(lanes)}, '1, "ID in the first cycle after the control reset");
+    axil_expect(ID, {16'h5651, 8'(`VQE_METAL_REVISION), 8'(lanes)}, '1, "ID in the first cycle after the control reset");
     if (ctrl_reset_handshakes != 0) begin
       fail($sformatf("%0d AXI4-Lite handshakes during the control reset", ctrl_reset_handshakes));
     end
@@ -890,7 +890,7 @@
     axil_write_overlapped(COHERENCE_WEIGHTS0 + 12'h4, 32'h0BAD_CAFE, COHERENCE_WEIGHTS0 + 12'hC, 32'h600D_F00D);
     axil_expect(COHERENCE_WEIGHTS0 + 12'h4, 32'h0BAD_CAFE, '1, "first of two overlapped writes");
     axil_expect(COHERENCE_WEIGHTS0 + 12'hC, 32'h600D_F00D, '1, "second of two overlapped writes");
-    axil_read_overlapped(COHERENCE_WEIGHTS0 + 12'h4, 32'h0BAD_CAFE, ID, {16'h5651, 8'h00, 8'(lanes)});
+    axil_read_overlapped(COHERENCE_WEIGHTS0 + 12'h4, 32'h0BAD_CAFE, ID, {16'h5651, 8'(`VQE_METAL_REVISION), 8'(lanes)});
 
     // Read and write of one register in the same cycle
     same_cycle_access(FRAME_SIZE, 32'h0012_0034, 32'h0056_0078, '1);

@@ -10,7 +10,7 @@ CHECKS_DIR := $(OUT)/checks
 CHECKS_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps
 CHECKS_MODELS := $(wildcard tb/models/*.sv)
 CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_RTL = $(RTL_FILES)
 
 # The kit's cell models, renamed for every threshold voltage, with the project's own
 # clock gate model in place of the kit's.
@@ -55,7 +55,7 @@ xcheck-sim: $(CHECKS_CELLS)
 	printf '%s\n' $(CHECKS_RTL) $(CHECKS_MODELS) tb/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MODELS) $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@failed=0; \
-	$(CHECKS_SIM) -I rtl $(addprefix +define+,$(RTL_DEFINES)) -f $(XCHECK_DIR)/rtl.f --top xcheck_tb \
+	$(CHECKS_SIM) $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix +define+,$(RTL_DEFINES)) -f $(XCHECK_DIR)/rtl.f --top xcheck_tb \
 	  > $(XCHECK_DIR)/rtl.log 2>&1; status=$$?; \
 	grep -vE '^\s*(Time:|$$)' $(XCHECK_DIR)/rtl.log | tail -n 25; \
 	if $(call check_result,$(XCHECK_DIR)/rtl.log); then echo "xcheck RTL: pass"; \

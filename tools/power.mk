@@ -62,8 +62,11 @@ POWER_LIMIT_PCT ?= 15
 POWER_SRAM_LIMIT_MW ?= 1.0
 POWER_BLOCK_LIMIT_PCT ?= 15
 POWER_SRAM_COUNT ?= 7
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-POWER_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify -initreg random:1
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+# The testbench's own defines, such as the metal revision that ID must read
+POWER_BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))')
+POWER_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify -initreg random:1 \
+  $(addprefix +define+,$(POWER_BENCH_DEFINES))
 POWER_MODELS := $(wildcard tb/models/*.sv)
 POWER_CELLS := $(POWER_DIR)/cells/asap7_cells.v
 # The activity run keeps a copy of the layout, netlist and SPEF that it simulated,

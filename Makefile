@@ -23,11 +23,28 @@ else
 $(error VARIANT is 50p or 60p, not $(VARIANT))
 endif
 
+# METAL REVISION
+# REVISION=1 builds metal revision 1 of the variant's released layout under
+# $(OUT)/r1: the change script in eco/ on a copy of the base's routed database and
+# the RTL patch in eco/ on a copy of the base's sources (Dravite-VQE plan, section
+# ECO readiness). The base itself is built in the variant's own folder.
+REVISION ?= 0
+ifeq ($(REVISION),0)
+REVISION_SUFFIX :=
+else ifeq ($(REVISION),1)
+BASE_OUT := $(OUT)
+OUT := $(OUT)/r1
+REVISION_SUFFIX := _r1
+else
+$(error REVISION is 0 or 1, not $(REVISION))
+endif
+SUFFIX := $(VARIANT_SUFFIX)$(REVISION_SUFFIX)
+
 include tools/tools.mk
 
 TOP := dravite_vqe
-DESIGN_JSON := design$(VARIANT_SUFFIX).json
-SIGNOFF_CONFIG := signoff/$(TOP)$(VARIANT_SUFFIX).toml
+DESIGN_JSON := design$(SUFFIX).json
+SIGNOFF_CONFIG := signoff/$(TOP)$(SUFFIX).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACRO_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_128x64
@@ -96,8 +113,10 @@ export SYNTH_LIBS SYNTH_LEFS SYNTH_EFFORT SYNTH_THREADS
 export VQE_SCAN_EN_FREE := 1
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# The clock references are read only after the layout, by sign-off and the hand-off.
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard rtl/*.svh) $(wildcard constraints/*) tools/synth.tcl,\
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/*.svh) $(filter-out constraints/clock_reference%,$(wildcard constraints/*)) \
+	  tools/synth.tcl,\
 	  $(TOP) $(RTL_DEFINES) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_THREADS) \
 	  $(call synthesize,$(SYNTH_DIR)) $(call reference,$(SYNTH_DIR)))
 
@@ -226,6 +245,7 @@ FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 FINAL_VIEWS := $(BUILD)/final
 
+ifeq ($(REVISION),0)
 $(STAMPS)/final.sha: FORCE | $(ECO_DB)
 	$(call stamp,$(ECO_DB) flow/config.mk flow/final_report.tcl,$(flow_tool_settings))
 
@@ -237,6 +257,7 @@ $(FINAL_GDS): $(STAMPS)/final.sha
 	for view in def v spef sdc gds; do cp $(RESULTS)/6_final.$$view $(FINAL_VIEWS)/$(TOP).$$view; done
 	cp $(REPORTS)/scan_chains_cts.txt $(FINAL_VIEWS)/scan_chains.txt
 	cp $(REPORTS)/scan_chain_order.txt $(FINAL_VIEWS)/scan_chain_order.txt
+endif
 
 .PHONY: final gds
 final gds: $(FINAL_GDS)
@@ -452,15 +473,19 @@ DOC_IMAGES := doc/images
 DOC_PLACED_PICTURE := $(VIEWS)/placed_layout.png
 DOC_ROUTED_PICTURE := $(ROUTE_VIEWS)/routed_layout_doc.png
 DOC_SPARE_PICTURE := $(VIEWS)/spare_cells.png
+# A metal revision keeps the base's placement, so it has a routed picture alone.
+DOC_PICTURES := $(if $(BASE_OUT),routed_layout,placed_layout routed_layout spare_cells)
+DOC_SOURCE_placed_layout = $(DOC_PLACED_PICTURE)
+DOC_SOURCE_routed_layout = $(DOC_ROUTED_PICTURE)
+DOC_SOURCE_spare_cells = $(DOC_SPARE_PICTURE)
 .PHONY: doc-pictures
 doc-pictures:
-	@for picture in $(DOC_PLACED_PICTURE) $(DOC_ROUTED_PICTURE) $(DOC_SPARE_PICTURE); do \
+	@for picture in $(foreach name,$(DOC_PICTURES),$(DOC_SOURCE_$(name))); do \
 	  test -f $$picture || { echo "no $$picture: make picture, make routed-picture and make spare-picture build it"; \
 	  exit 1; }; done
 	mkdir -p $(DOC_IMAGES)
-	magick $(DOC_PLACED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/placed_layout$(VARIANT_SUFFIX).png
-	magick $(DOC_ROUTED_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/routed_layout$(VARIANT_SUFFIX).png
-	magick $(DOC_SPARE_PICTURE) -strip -define png:exclude-chunks=date,time $(DOC_IMAGES)/spare_cells$(VARIANT_SUFFIX).png
+	$(foreach name,$(DOC_PICTURES),magick $(DOC_SOURCE_$(name)) -strip -define png:exclude-chunks=date,time \
+	  $(DOC_IMAGES)/$(name)$(SUFFIX).png &&) true
 
 # CHECKS
 .PHONY: check-floorplan equiv signoff-function signoff-early
@@ -491,8 +516,8 @@ SIGNOFF_FULL_JOBS := 8
 SIGNOFF_FULL_DIR := $(OUT)/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
-SIGNOFF_REPORTS := clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
-  hold-classes mutant-proofs sram-read-check pins-check eco-compare uhd-frame
+SIGNOFF_REPORTS = clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
+  hold-classes mutant-proofs sram-read-check pins-check eco-compare uhd-frame $(REVISION_REPORTS)
 
 .PHONY: signoff signoff-full
 signoff-full:
@@ -501,8 +526,8 @@ signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory routed-picture
+	rm -rf $(BUILD) $(REVISION_SOURCE)
+	$(MAKE) --no-print-directory routed-picture $(REVISION_PREPARE)
 	@mkdir -p $(BUILD)/signoff_logs; failed=0; \
 	for step in signoff-full $(SIGNOFF_REPORTS); do \
 	  echo "=== $$step"; \
@@ -578,3 +603,6 @@ include tests/uhd/uhd.mk
 
 # CONTROL AND RATE POINTS
 include tests/function/function.mk
+
+# METAL REVISION
+include eco/revision.mk

@@ -1282,6 +1282,123 @@ signoff-11's layout the largest difference was 0.001 ps (run record eco-02).
 Hold at SS and setup at FF are not compared. The ends that a change touches are
 judged by the views' full recheck, in which any miss fails.
 
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Metal revision 1 of the 50p block repairs FR-1 (Dravite-VQE design review) in
+the metal layers of route-16, the layout of releases 1.2 and 1.2.1, and sets
+METAL_REVISION to 1, so ID reads 0x56510112. The base release's RTL and
+scripts stay as they are, so ``make final`` still gives route-16's DEF, and
+``make <target> REVISION=1`` builds the revision under ``build/r1/``.
+
+The scheduler starts a block at the end of the core cycle in which its start
+condition is true (the start cycle), and that condition reads ENABLE. ENABLE
+is a register of the control domain and changes at the control edge at which
+its write takes effect. When that edge also ends a start cycle, the mode
+register still samples the old ENABLE, and the block starts after the clear.
+
+FR-1's row proposed ENABLE AND (D OR NOT G), with D the D input of the ENABLE
+flop and G the enable of the register bank's clock gate (commit or control
+reset). As logic from the flop's input it misses timing. Its path starts at
+the control reset synchronizer, runs through the reset tree and the flop's input
+logic, and is captured at the core edge in mid control cycle, 909.1 ps after
+launch. Routed on route-16 it had -257.7 ps of setup slack at SS with ageing,
+and the 88.9 um net from a NAND2x1 reached 165.6 ps of transition against the
+limit of 120 ps. We therefore register the clear one control cycle ahead. A
+commit is known then, because the commit flop's D input is true and AW and W
+are held until the commit ends. The patch in eco/ does this in RTL terms:
+
+- The register bank holds ``enable_clearing``, set in the cycle before a
+  commit that writes CTRL with strobe 0 and ENABLE at 0, and cleared in
+  control reset.
+- Its new output ``cfg_start_enable`` is ``cfg_enable`` AND NOT
+  ``enable_clearing`` AND NOT reset. In every cycle this equals ENABLE AND
+  (D OR NOT G), because the write registers cannot change between the cycle
+  before a commit and the commit's own cycle.
+- The scheduler's ``start_block`` takes ``cfg_start_enable`` in place of
+  ``cfg_enable``. RUNNING, ``run_next`` and the stream readies keep
+  ``cfg_enable``, so they change at the same edges as in the base.
+- Bit 0 of ``vqe_metal_revision`` is a ``TIEHIx1_ASAP7_75t_L``.
+
+Its behaviour in the cases that matter:
+
+- A clear whose commit ends at control edge X holds the start condition false
+  at both core edges of the control cycle before X. A block whose start cycle
+  would have ended at the middle edge does not start. It is not in flight, so
+  it starts when ENABLE is set again, as every later block does.
+- A control reset holds the start condition false from the first control cycle
+  of the synchronized reset, so no block starts from then on.
+- A commit that leaves ENABLE at 1 (a write to another register, or CTRL with
+  ENABLE set) does not set ``enable_clearing`` and delays no start.
+- ENABLE set while idle still reads 0 until the edge at which the write takes
+  effect, so a start waits for that edge as in the base.
+- Commits are at least three control cycles apart (a commit, the B response,
+  then a new AW and W), so a clear and a set never meet in one cycle.
+- Every input of the new logic is a register of the control domain or the
+  synchronized control reset. ``enable_clearing`` is 0 from the first control
+  edge in reset, and the reset itself holds the start condition false until
+  then.
+
+The new paths into the scheduler start at ``enable_clearing``, at the reset
+synchronizer and at ENABLE, and are captured by the scheduler's registers at
+the next core edge, like the base's path from ENABLE. The worst of them ends at
+``u_scheduler.read_row[3]`` through the FIRST_ROW adder, so the new logic must
+reach the start condition within about 265 ps of the control clock's arrival at
+its flops. Hold is checked at the coincident edge, at FF.
+
+The change script (eco/metal_revision_1.tcl) takes its cells from the spare
+clusters nearest the commit flop and the ENABLE flop that have them free,
+which in route-16 are ``spare_0_10`` and ``spare_2_10``:
+
+======================  ===========  ==============================================
+Spare cell              Master       Function
+======================  ===========  ==============================================
+``spare_0_10_nand0``    NAND2x1      NOT (commit next AND write word is CTRL)
+``spare_0_10_nor0``     NOR2x1       and strobe 0
+``spare_0_10_nand1``    NAND2x1      NOT (... AND write data bit 0 at 0)
+``spare_0_10_inv0``     INVx2        D of ``enable_clearing``
+``spare_0_10_dff0``     DFFHQNx1     ``enable_clearing``, on the commit flop's leaf
+``spare_0_10_nand2``    NAND2x1      ``enable_clearing`` OR reset
+``spare_2_10_nor0``     NOR2x1       ``cfg_start_enable``
+``spare_2_10_inv0``     INVx2        NOT ``cfg_start_enable``, to the start condition
+======================  ===========  ==============================================
+
+The flop's CLK joins ``clknet_leaf_2_ctrl_clk``, the leaf of the ungated
+``ctrl_clk`` tree that clocks the commit flop and the reset synchronizer. Its
+reset comes through its D input, because the commit flop's next state is 0 in
+control reset. The write word's decode of CTRL is the AND4 ``_046575_`` that the
+ENABLE flop's input logic uses, and the script stops unless that net's fan-in
+cone holds the ten write word flops alone.
+
+The start condition's gate is the OR4 ``_092464_`` beside ``u_scheduler.mode``,
+whose pin A took NOT ENABLE from the flop's buffer tree, so the inverter drives
+it directly. The OR4 and the OR5 after it form NOT ``start_block`` from its
+eight terms, so every load behind the pin is a use of ``start_block``. The
+script stops unless the pin is on the ENABLE flop's buffer tree with that
+polarity. Bit 0 of the revision field moves, as in section Metal revision field,
+to the tie-high net of the cluster nearest its load (``spare_0_10``).
+
+The spare flop is not a scan flop, so ``enable_clearing`` and the gates in front
+of it are not scan-testable, which section Metal-only change allows for. The
+other new gates are seen in capture through the scheduler's registers, as the
+gate that they feed is. No fault coverage was computed for them, as for the rest
+of the block. Sign-off's frozen check lists the spare flop under except, since
+it adds a sink to the clock tree.
+
+The revision has its own design description (``design_r1.json``, which names
+the patched copy under ``build/r1/source/`` and sets the testbench's expected
+METAL_REVISION to 1), sign-off configuration and clock reference. Its sign-off
+adds these steps to the base's:
+
+- the base-layer XOR against route-16's GDS, built in the same run;
+- the ECO stage's four views of the changed database, with the worst setup and
+  hold paths through the start condition's new input;
+- the equivalence check of the changed netlist with the patched copy, which
+  must fail against the base sources and against the revision field's patch
+  alone;
+- ``make function-points`` on the patched copy and the ENABLE sweeps on the
+  changed routed netlist.
+
 
 UHD 60p derivative
 ------------------

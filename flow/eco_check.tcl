@@ -63,6 +63,40 @@ close $channel
 report_checks -path_delay max -format end -group_path_count 200 -endpoint_path_count 1 -digits 3 >> $ends
 report_checks -path_delay min -format end -group_path_count 200 -endpoint_path_count 1 -digits 3 >> $ends
 
+# PATHS THROUGH NAMED PINS
+# A metal-only change names the input that its new logic drives. Each such pin gets
+# its worst setup and hold path, with the transition at the pin read off the report.
+if {[info exists ::env(ECO_THROUGH_PINS)]} {
+  foreach name $::env(ECO_THROUGH_PINS) {
+    set pin [get_pins $name]
+    set summary "through $name view $view:"
+    foreach {kind check} {max setup min hold} {
+      set through_report $paths.through
+      report_checks -path_delay $kind -through $pin -fields {slew capacitance input_pins} -digits 1 > $through_report
+      set channel [open $through_report]
+      set text [read $channel]
+      close $channel
+      file delete $through_report
+      set channel [open $paths a]
+      puts $channel $text
+      close $channel
+      set ends [find_timing_paths -path_delay $kind -through $pin]
+      if {![llength $ends]} {
+        error "no $check path through $name"
+      }
+      set slack [get_property [lindex $ends 0] slack]
+      set quoted [string map {\\ \\\\ [ \\[ ] \\] . \\.} $name]
+      if {![regexp -line "^\\s+(\\S+)\\s+\\S+\\s+\\S+ \[\\^v\] $quoted " $text -> slew]} {
+        error "no transition at $name in the $check path"
+      }
+      append summary [format " %s %.1f ps slew %s ps" $check $slack $slew]
+    }
+    set channel [open $paths a]
+    puts $channel $summary
+    close $channel
+  }
+}
+
 set line [format "view %-10s setup %8.1f ps %5d ends  hold %8.1f ps %5d ends  slew %d  cap %d  fanout %d" \
   $view $setup_worst $setup_count $hold_worst $hold_count $slew_count $cap_count $fanout_count]
 puts $line

@@ -62,7 +62,7 @@ $(HANDOFF_SPEFS): $(HB)/$(TOP)_%.spef: $(HANDOFF_WORK)/$(TOP).spef
 # session after the flow, sign-off's included. make clock-reference writes it again
 # for a new layout; the check fails while the committed file is of another layout or
 # gives other numbers.
-CLOCK_REFERENCE := constraints/clock_reference$(VARIANT_SUFFIX).tcl
+CLOCK_REFERENCE := constraints/clock_reference$(SUFFIX).tcl
 CLOCK_REFERENCE_WORK := $(HANDOFF_WORK)/clock_reference
 
 $(CLOCK_REFERENCE_WORK)/%.txt: $(HB)/$(TOP).v $(HANDOFF_WORK)/$(TOP).spef flow/clock_reference.tcl constraints/func.sdc

@@ -268,6 +268,13 @@ if {$antenna_violations > 0} {
 check_cells 1308 $cells_before [cell_state $block] "after routing"
 step_done "detailed route"
 
+# WIRE LENGTH OF THE TOUCHED NETS
+foreach net $nets {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [ord::dbu_to_microns [$wire getLength]]}]
+  note [format "  wire %s %.1f um" [$net getName] $length]
+}
+
 foreach name $held_insts {
   [$block findInst $name] setDoNotTouch 1
 }

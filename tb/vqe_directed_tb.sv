@@ -153,6 +153,55 @@ module vqe_directed_tb;
   always @(posedge core_clk) running_late <= dut.u_scheduler.core_running;
   initial force dut.u_axil_regs.core_running = running_late;
 `endif
+`ifdef VQE_PLANT_RESUME_LOSS
+  `define VQE_PLANT_RESUME
+`endif
+`ifdef VQE_PLANT_RESUME_CORRUPT
+  `define VQE_PLANT_RESUME
+`endif
+`ifdef VQE_PLANT_RESUME
+  // The first block record after the sweep's first ENABLE write that resumes a
+  // trial is lost in the record queue (LOSS), or leaves with bit 0 inverted (CORRUPT).
+  bit resume_plant_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (resume_plant_armed && dut.u_record_out.blk_rec_valid) resume_plant_armed <= 1'b0;
+  end
+`endif
+`ifdef VQE_PLANT_RESUME_LOSS
+  initial force dut.u_record_out.push = (dut.u_record_out.blk_rec_valid && !resume_plant_armed)
+      || dut.u_record_out.tile_rec_valid;
+`endif
+`ifdef VQE_PLANT_RESUME_CORRUPT
+  initial force dut.u_record_out.push_entry = dut.u_record_out.tile_rec_valid
+      ? {dut.u_record_out.tile_rec_last, 1'b1, dut.u_record_out.tile_rec}
+      : {2'b00, dut.u_record_out.blk_rec ^ {63'd0, resume_plant_armed}};
+`endif
+
+  // DESIGN STATE
+  // Values the testbench reads inside the design. The netlist keeps the register
+  // names, and its scan flops give QN only, so every value there is the inverse of QN.
+  localparam logic [1:0] MODE_IDLE = 2'd0;
+  localparam logic [1:0] MODE_READ = 2'd3;
+
+  logic       design_enable;            // ENABLE in the register bank
+  logic [1:0] design_mode;              // scheduler mode
+  logic       design_first_search;      // blk_start, high in a block's first search cycle
+  logic       design_running;           // scheduler's running flag
+
+`ifdef VQE_DIRECTED_NETLIST
+  assign design_enable = !dut.\u_axil_regs.cfg_enable$_DFFE_PP_ .QN;
+  assign design_mode = ~{dut.\u_scheduler.mode[1]$_DFF_P_ .QN, dut.\u_scheduler.mode[0]$_DFF_P_ .QN};
+  assign design_first_search = !dut.\u_scheduler.blk_start$_DFF_P_ .QN;
+  assign design_running = !dut.\u_scheduler.core_running$_DFF_P_ .QN;
+
+  initial $display("NETLIST zero-delay gates and wires, no SDF or timing checks, registers read from their flops");
+`else
+  assign design_enable = dut.cfg_enable;
+  assign design_mode = dut.u_scheduler.mode;
+  assign design_first_search = dut.u_scheduler.blk_start;
+  assign design_running = dut.u_scheduler.core_running;
+`endif
 
   // CHECK BOOKKEEPING
   int errors = 0;
@@ -263,6 +312,10 @@ module vqe_directed_tb;
   int tlast_records = 0;
   bit record_shown = 1'b0;
 
+  // Records of the current enable trial, as {tlast, tuser, tdata}
+  logic [65:0] trial_records [$];
+  bit trial_frame_end = 1'b0;
+
   always @(posedge core_clk) begin
     if (rec_tvalid && !record_shown && !rec_tuser[0] && block_records < RECORD_DEPTH) begin
       block_valid_edge[block_records] = cycle;
@@ -271,6 +324,8 @@ module vqe_directed_tb;
     if (rec_tvalid && rec_tready) begin
       if (!rec_tuser[0]) block_records <= block_records + 1;
       if (rec_tlast) tlast_records <= tlast_records + 1;
+      trial_records.push_back({rec_tlast, rec_tuser[0], rec_tdata});
+      if (rec_tlast) trial_frame_end = 1'b1;
     end
   end
 
@@ -358,8 +413,10 @@ module vqe_directed_tb;
     repeat (2) to_ctrl_edge();
   endtask
 
+  // +lanes=N gives the lane count that a netlist was built with, which ID must report.
   task automatic power_up(output int lanes);
     logic [31:0] id;
+    int expected;
     repeat (8) @(posedge core_clk);
     to_ctrl_edge();
     core_rst_n = 1'b1;
@@ -368,6 +425,9 @@ module vqe_directed_tb;
     axil_read(ID, id);
     lanes = id[7:0];
     $display("LANES %0d", lanes);
+    if ($value$plusargs("lanes=%d", expected) && lanes != expected) begin
+      fail($sformatf("ID gives %0d lanes, the build has %0d", lanes, expected));
+    end
   endtask
 
   // ENABLE CLEARED AT A BLOCK START
@@ -375,6 +435,9 @@ module vqe_directed_tb;
   // condition true, and its block's first search cycle follows it, after one bubble at
   // most. These are read inside the design only to classify the trials and to tell
   // which block was in flight.
+  // The netlist has neither the start condition nor the end of cycle L, so they are
+  // taken from the mode register one edge late. A start cycle is the IDLE cycle whose
+  // next mode is not IDLE, and L is the only READ cycle whose next mode is IDLE.
   longint start_edges [$];
   longint first_search_edges [$];
   longint last_search_edges [$];
@@ -383,15 +446,32 @@ module vqe_directed_tb;
   longint enable_fall_edge = -1;
   logic enable_before = 1'b0;
 
+`ifdef VQE_DIRECTED_NETLIST
+  logic [1:0] mode_before = MODE_IDLE;
+  logic       reset_released_before = 1'b0;
+`endif
+
   always @(posedge core_clk) begin
-    if (enable_before && !dut.cfg_enable) enable_fall_edge <= cycle - 1;
-    enable_before <= dut.cfg_enable;
+    if (enable_before && !design_enable) enable_fall_edge <= cycle - 1;
+    enable_before <= design_enable;
     if (core_rst_n) begin
+`ifndef VQE_DIRECTED_NETLIST
       if (dut.u_scheduler.start_block) start_edges.push_back(cycle);
-      if (dut.u_scheduler.blk_start) first_search_edges.push_back(cycle);
+`endif
+      if (design_first_search) first_search_edges.push_back(cycle);
+`ifndef VQE_DIRECTED_NETLIST
       if (dut.u_scheduler.block_end) last_search_edges.push_back(cycle);
+`endif
       if ((win_tvalid && win_tready) || (cur_tvalid && cur_tready)) handshake_edges.push_back(cycle);
     end
+`ifdef VQE_DIRECTED_NETLIST
+    if (reset_released_before) begin
+      if (mode_before == MODE_IDLE && design_mode != MODE_IDLE) start_edges.push_back(cycle - 1);
+      if (mode_before == MODE_READ && design_mode == MODE_IDLE) last_search_edges.push_back(cycle - 1);
+    end
+    mode_before <= design_mode;
+    reset_released_before <= core_rst_n;
+`endif
   end
 
   function automatic void clear_events();
@@ -399,6 +479,8 @@ module vqe_directed_tb;
     first_search_edges.delete();
     last_search_edges.delete();
     handshake_edges.delete();
+    trial_records.delete();
+    trial_frame_end = 1'b0;
   endfunction
 
   // One trial: a core reset, ENABLE and START, the streams released phase core cycles
@@ -446,7 +528,7 @@ module vqe_directed_tb;
       quiet = 0;
       while (quiet < 64 && cycle < write_effect_edge + 4000) begin
         @(posedge core_clk);
-        quiet = (dut.u_scheduler.mode == 2'd0) ? quiet + 1 : 0;
+        quiet = (design_mode == MODE_IDLE) ? quiet + 1 : 0;
       end
     end
   endtask
@@ -516,6 +598,70 @@ module vqe_directed_tb;
     return verdict;
   endfunction
 
+  // RESUME AFTER THE CLEAR
+  // With +resume, ENABLE is set again after the quiet period of a trial and the frame
+  // runs to its end. Every record of the trial, before and after the clear, must equal
+  // the calibration run's record at the same place, FRAME_COUNT must count the frame
+  // once and no framing error may be set.
+  localparam longint RESUME_TIMEOUT = 20000;
+  logic [65:0] calibrated_records [$];
+
+  task automatic frame_to_end(output bit ended);
+    longint deadline;
+    deadline = cycle + RESUME_TIMEOUT;
+    while (!trial_frame_end && cycle < deadline) @(posedge core_clk);
+    ended = trial_frame_end;
+    repeat (8) to_ctrl_edge();
+  endtask
+
+  // The first difference from the calibration run, or an empty string. Error causes
+  // found are cleared, because they are sticky and the next trial would see them.
+  task automatic check_frame(input logic [31:0] count_before, input bit ended, output string difference);
+    logic [31:0] count;
+    logic [31:0] status;
+    int shorter;
+    difference = "";
+    axil_read(FRAME_COUNT, count);
+    axil_read(STATUS, status);
+    shorter = (trial_records.size() < calibrated_records.size()) ? trial_records.size() : calibrated_records.size();
+    for (int i = 0; i < shorter && difference == ""; i++) begin
+      if (trial_records[i] !== calibrated_records[i]) begin
+        difference = $sformatf("record %0d has rec_tdata 0x%016h, tuser %b, tlast %b, the calibration run 0x%016h, %b, %b",
+                               i, trial_records[i][63:0], trial_records[i][64], trial_records[i][65],
+                               calibrated_records[i][63:0], calibrated_records[i][64], calibrated_records[i][65]);
+      end
+    end
+    if (trial_records.size() != calibrated_records.size()) begin
+      difference = $sformatf("%0d records, the calibration run has %0d%s", trial_records.size(),
+                             calibrated_records.size(), (difference == "") ? "" : {", ", difference});
+    end
+    if (!ended) begin
+      difference = {"the frame did not end", (difference == "") ? "" : {", ", difference}};
+    end
+    if (difference == "" && count != count_before + 1) begin
+      difference = $sformatf("FRAME_COUNT went from %0d to %0d", count_before, count);
+    end
+    if ((status & ERROR_CAUSES) != 0) begin
+      if (difference == "") difference = $sformatf("STATUS reads 0x%08h, a framing error", status);
+      axil_write(STATUS, status & ERROR_CAUSES);
+    end
+  endtask
+
+  task automatic resume_trial(input bit plant, output string difference);
+    logic [31:0] count;
+    bit ended;
+    // The quiet period ends on a bare core edge. A request raised in the time step
+    // of a control edge races the design's sampling there, so step past one first.
+    to_ctrl_edge();
+    axil_read(FRAME_COUNT, count);
+    axil_write(CTRL, ENABLE);
+`ifdef VQE_PLANT_RESUME
+    if (plant) resume_plant_armed = 1'b1;
+`endif
+    frame_to_end(ended);
+    check_frame(count, ended, difference);
+  endtask
+
   task automatic test_enable_edge(int lanes);
     int periods;
     int trials;
@@ -525,6 +671,9 @@ module vqe_directed_tb;
     int bubbled;
     int bubbled_violations;
     int shown;
+    bit resume;
+    int resumed_equal;
+    int mismatches;
     periods = 2;
     void'($value$plusargs("periods=%d", periods));
     frame_width = 2;
@@ -539,6 +688,13 @@ module vqe_directed_tb;
     bubbled_violations = 0;
     shown = 0;
     watchdog_edges = 50000000;
+    resume = $test$plusargs("resume");
+    resumed_equal = 0;
+    mismatches = 0;
+    if (resume && clear_by_reset) begin
+      fail("+resume needs +clear=write, since a control reset also clears the frame size");
+      resume = 1'b0;
+    end
 
     for (int phase = 0; phase < 2; phase++) begin
       longint starts [$];
@@ -572,6 +728,19 @@ module vqe_directed_tb;
       $display("phase %0d: start cycles end at edges %s from START's response, %0d on control edges, %0d between; write latency %0d core edges",
                phase, edges_text(starts, trial_reference), parity[0], parity[1], latency);
 
+      // Calibration frame to its end
+      // At 24 lanes the frame can end before the calibration run's write, so FRAME_COUNT
+      // is held to the 0 of the trial's core reset instead of a value read now.
+      if (resume) begin
+        bit ended;
+        string difference;
+        frame_to_end(ended);
+        calibrated_records = trial_records;
+        check_frame(32'd0, ended, difference);
+        if (difference != "") fail($sformatf("phase %0d: calibration frame: %s", phase, difference));
+        $display("phase %0d: calibration frame of %0d records", phase, calibrated_records.size());
+      end
+
       // Every control edge from 4 before block 1's start edge to 4 after block
       // (1 + periods)'s is made the effect edge of one trial.
       first_offset = int'((starts[1] - 4 - latency - trial_reference) / 2) - 1;
@@ -597,6 +766,19 @@ module vqe_directed_tb;
                      verdict.first_late, verdict.bound + 2);
           end
         end
+        if (resume) begin
+          string difference;
+          resume_trial(resumed_equal + mismatches == 0, difference);
+          if (difference == "") begin
+            resumed_equal++;
+          end else begin
+            mismatches++;
+            if (mismatches <= 6) begin
+              $display("ENABLE RESUME MISMATCH phase %0d: ENABLE cleared at edge %0d (START + %0d), %s",
+                       phase, verdict.effect, verdict.effect - trial_reference, difference);
+            end
+          end
+        end
       end
     end
 
@@ -607,6 +789,13 @@ module vqe_directed_tb;
     end
     if (violations > 0) begin
       fail($sformatf("%0d trials started a block or completed a handshake after ENABLE was cleared", violations));
+    end
+    if (resume) begin
+      $display("ENABLE RESUME SUMMARY LANES %0d: %0d trials, %0d resumed equal, %0d mismatches",
+               lanes, resumed_equal + mismatches, resumed_equal, mismatches);
+      if (mismatches > 0) begin
+        fail($sformatf("%0d trials resumed unlike the calibration run", mismatches));
+      end
     end
   endtask
 
@@ -689,9 +878,9 @@ module vqe_directed_tb;
   logic running_before = 1'b0;
 
   always @(posedge core_clk) begin
-    if (dut.u_scheduler.core_running !== running_before) begin
+    if (design_running !== running_before) begin
       running_change_edge <= cycle;
-      running_before <= dut.u_scheduler.core_running;
+      running_before <= design_running;
     end
   end
 

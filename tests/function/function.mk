@@ -16,22 +16,36 @@ FUNCTION_NARROWEST_18 := 2
 FUNCTION_NARROWEST_21 := 2
 FUNCTION_NARROWEST_24 := 1
 
+# Design of a directed run. The netlist runs set their own. A metal revision's
+# sources place a tie-high cell, which has no model in tb/models, so those runs
+# also read the kit's cell models.
+FUNCTION_CELLS := $(if $(BASE_OUT),$(CHECKS_CELLS))
+FUNCTION_DESIGN = $(FUNCTION_CELLS) $(addprefix -I ,$(RTL_INCLUDE)) $(RTL_FILES)
+
 # $(call directed_run,LOG NAME,LANES,PLUSARGS AND DEFINES)
-directed_run = $(call simulate,+define+VQE_LANES=$(2) -I rtl -I tb $(RTL_FILES) tb/models/*.sv $(FUNCTION_BENCH) \
+directed_run = $(call simulate,+define+VQE_LANES=$(2) -I tb $(FUNCTION_DESIGN) tb/models/*.sv $(FUNCTION_BENCH) \
   --top vqe_directed_tb --seed 1 $(3) +period_ns=0.9091) > $(FUNCTION_DIR)/$(1).log 2>&1
 
 # ENABLE CLEARED AT A BLOCK START
 # Every control edge over two block periods is made the edge at which ENABLE clears,
 # in two stream phases. A block that starts, or a handshake that completes, after the
-# clear takes effect is a miss of Dravite-VQE interface, section Enable.
-# $(call enable_edge_run,LANES,write|reset,EXTRA DEFINES,LOG NAME)
+# clear takes effect is a miss of Dravite-VQE interface, section Enable. With +resume
+# among the extra arguments, each trial of a write sweep then sets ENABLE again and
+# must end its frame with the records of the calibration run.
+# $(call enable_edge_run,LANES,write|reset,EXTRA DEFINES AND PLUSARGS,LOG NAME)
 define enable_edge_run
 	@$(call directed_run,$(4),$(1),+test=enable_edge +clear=$(2) $(3)); \
-	summary=$$(grep -m 1 '^ENABLE EDGE SUMMARY' $(FUNCTION_DIR)/$(4).log | sed 's/^ENABLE EDGE SUMMARY //'); \
-	if [ -z "$$summary" ]; then echo "FAIL enable-edge LANES=$(1) $(2): no summary ($(FUNCTION_DIR)/$(4).log)"; \
-	elif grep -q '^RUN PASS' $(FUNCTION_DIR)/$(4).log; then echo "PASS enable-edge $$summary"; \
-	else echo "FAIL enable-edge $$summary ($(FUNCTION_DIR)/$(4).log)"; \
-	  grep -m 2 '^ENABLE EDGE VIOLATION' $(FUNCTION_DIR)/$(4).log | sed 's/^/  /'; fi
+	log=$(FUNCTION_DIR)/$(4).log; \
+	summary=$$(grep -m 1 '^ENABLE EDGE SUMMARY' $$log | sed 's/^ENABLE EDGE SUMMARY //'); \
+	resume=$$(grep -m 1 '^ENABLE RESUME SUMMARY' $$log | sed 's/^ENABLE RESUME SUMMARY LANES [0-9]*: //'); \
+	if [ -z "$$summary" ]; then echo "FAIL enable-edge LANES=$(1) $(2): no summary ($$log)"; \
+	elif [ -n "$(findstring +resume,$(3))" ] && [ -z "$$resume" ]; then \
+	  echo "FAIL enable-edge $$summary; resume: no summary ($$log)"; \
+	else summary="$$summary$${resume:+; resume: $$resume}"; \
+	  if grep -q '^RUN PASS' $$log; then echo "PASS enable-edge $$summary"; \
+	  else echo "FAIL enable-edge $$summary ($$log)"; \
+	    awk '(/^ENABLE EDGE VIOLATION/ && edge++ < 2) || (/^ENABLE RESUME MISMATCH/ && resume++ < 2) {print "  " $$0}' $$log; \
+	  fi; fi
 endef
 
 # STATUS.RUNNING AFTER START AND ENABLE
@@ -78,7 +92,7 @@ define function_close
 endef
 
 .PHONY: function-points function-points-test
-function-points:
+function-points: $(FUNCTION_CELLS)
 	rm -f $(FUNCTION_DIR)/*.log && mkdir -p $(FUNCTION_DIR) && date +%s > $(FUNCTION_DIR)/function-points.start
 	@{ \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) function-points-runs; \
@@ -87,11 +101,14 @@ function-points:
 
 .PHONY: function-points-runs
 function-points-runs:
-	$(call enable_edge_run,17,write,,enable_edge_lanes17)
-	$(call enable_edge_run,18,write,,enable_edge_lanes18)
-	$(call enable_edge_run,24,write,,enable_edge_lanes24)
-	$(call enable_edge_run,21,write,,enable_edge_lanes21)
+	$(call enable_edge_run,17,write,+resume,enable_edge_lanes17)
+	$(call enable_edge_run,18,write,+resume,enable_edge_lanes18)
+	$(call enable_edge_run,24,write,+resume,enable_edge_lanes24)
+	$(call enable_edge_run,21,write,+resume,enable_edge_lanes21)
+	$(call enable_edge_run,17,reset,,enable_reset_lanes17)
 	$(call enable_edge_run,18,reset,,enable_reset_lanes18)
+	$(call enable_edge_run,24,reset,,enable_reset_lanes24)
+	$(call enable_edge_run,21,reset,,enable_reset_lanes21)
 	$(call running_run,17,,running_lanes17)
 	$(call running_run,18,,running_lanes18)
 	$(call running_run,24,,running_lanes24)
@@ -112,16 +129,20 @@ function-points-runs:
 # PLANTED TIMINGS
 # The start gated by a pending clear of ENABLE (the proposed repair) must pass the
 # enable-edge run, and STATUS.RUNNING one core cycle late must fail the running run.
+# With that repair in place, a block record lost or changed after ENABLE is set
+# again must fail the resume check alone.
 function-points-test:
 	mkdir -p $(FUNCTION_DIR) && date +%s > $(FUNCTION_DIR)/function-points-test.start
 	@{ \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) function-points-plants; \
 	} | tee $(FUNCTION_DIR)/function-points-test.plants
-	@awk '/^(PASS|FAIL) enable-edge/ {print ($$1 == "PASS" ? "PASS" : "FAIL") " planted start gate: " $$0; next} \
+	@awk '/^(PASS|FAIL) enable-edge .*; resume: / {caught = $$1 == "FAIL" && / 0 violations,/ && !/ 0 mismatches/; \
+	  print (caught ? "PASS" : "FAIL") " planted resume record: " $$0; next} \
+	  /^(PASS|FAIL) enable-edge/ {print ($$1 == "PASS" ? "PASS" : "FAIL") " planted start gate: " $$0; next} \
 	  /^(PASS|FAIL) running/ {print ($$1 == "FAIL" ? "PASS" : "FAIL") " planted late RUNNING: " $$0}' \
 	  $(FUNCTION_DIR)/function-points-test.plants > $(FUNCTION_DIR)/function-points-test.lines
 	@cat $(FUNCTION_DIR)/function-points-test.lines
-	@test $$(grep -c '^PASS' $(FUNCTION_DIR)/function-points-test.lines) -eq 3
+	@test $$(grep -c '^PASS' $(FUNCTION_DIR)/function-points-test.lines) -eq 5
 	$(call function_close,function-points-test)
 
 .PHONY: function-points-plants
@@ -129,3 +150,33 @@ function-points-plants:
 	$(call enable_edge_run,18,write,+define+VQE_PLANT_START_GATE,plant_start_gate_write)
 	$(call enable_edge_run,18,reset,+define+VQE_PLANT_START_GATE,plant_start_gate_reset)
 	$(call running_run,18,+define+VQE_PLANT_RUNNING_LATE,plant_running_late)
+	$(call enable_edge_run,18,write,+resume +define+VQE_PLANT_START_GATE +define+VQE_PLANT_RESUME_LOSS,plant_resume_loss)
+	$(call enable_edge_run,18,write,+resume +define+VQE_PLANT_START_GATE +define+VQE_PLANT_RESUME_CORRUPT,plant_resume_corrupt)
+
+# ENABLE SWEEPS ON A NETLIST
+# Both enable sweeps on a routed netlist at the lane count of its build, with the
+# testbench in netlist mode and the cell models of the netlist checks, which have no
+# gate or wire delays. The netlist is copied first, so a flow run that writes a new
+# one meanwhile cannot change it under the runs.
+FUNCTION_NETLIST ?= $(FINAL_VIEWS)/$(TOP).v
+FUNCTION_NETLIST_DIR := $(OUT)/function_points_netlist
+FUNCTION_NETLIST_LANES := $(or $(LANES),18)
+FUNCTION_NETLIST_ARGS := +define+VQE_DIRECTED_NETLIST +lanes=$(FUNCTION_NETLIST_LANES)
+
+function-points-netlist function-points-netlist-runs: FUNCTION_DIR := $(FUNCTION_NETLIST_DIR)
+function-points-netlist-runs: FUNCTION_DESIGN := $(CHECKS_CELLS) $(FUNCTION_NETLIST_DIR)/netlist.v
+
+.PHONY: function-points-netlist function-points-netlist-runs
+function-points-netlist: $(CHECKS_CELLS)
+	@test -f $(FUNCTION_NETLIST) || { echo "FAIL no netlist at $(FUNCTION_NETLIST)"; exit 1; }
+	rm -rf $(FUNCTION_DIR) && mkdir -p $(FUNCTION_DIR) && date +%s > $(FUNCTION_DIR)/function-points-netlist.start
+	cp $(FUNCTION_NETLIST) $(FUNCTION_DIR)/netlist.v
+	@{ \
+	echo "INFO netlist $(FUNCTION_NETLIST) sha256 $$(sha256sum $(FUNCTION_DIR)/netlist.v | cut -d ' ' -f 1)"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) function-points-netlist-runs; \
+	} | tee $(FUNCTION_DIR)/function-points-netlist.lines
+	$(call function_close,function-points-netlist)
+
+function-points-netlist-runs:
+	$(call enable_edge_run,$(FUNCTION_NETLIST_LANES),write,$(FUNCTION_NETLIST_ARGS),enable_edge_lanes$(FUNCTION_NETLIST_LANES))
+	$(call enable_edge_run,$(FUNCTION_NETLIST_LANES),reset,$(FUNCTION_NETLIST_ARGS),enable_reset_lanes$(FUNCTION_NETLIST_LANES))

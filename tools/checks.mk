@@ -52,7 +52,7 @@ xcheck-sim: $(CHECKS_CELLS)
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	cp $(CHECK_NETLIST) $(XCHECK_DIR)/netlist.v
 	sha256sum $(CHECK_NETLIST) > $(XCHECK_DIR)/netlist.sha256
-	printf '%s\n' $(CHECKS_RTL) $(CHECKS_MODELS) tb/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' $(RTL_CELL_MODELS) $(CHECKS_RTL) $(CHECKS_MODELS) tb/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	printf '%s\n' $(CHECKS_CELLS) $(CHECKS_MODELS) $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@failed=0; \
 	$(CHECKS_SIM) $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix +define+,$(RTL_DEFINES)) -f $(XCHECK_DIR)/rtl.f --top xcheck_tb \

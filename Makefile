@@ -56,6 +56,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"]))')
 SDC := constraints/func.sdc
 RTL_DEFINES := $(if $(LANES),VQE_LANES=$(LANES))
+RTL_DIR := $(firstword $(RTL_INCLUDE))
+# A metal revision's sources place a tie-high cell, which has no model in
+# tb/models, so its RTL simulations also read the kit's cell models.
+RTL_CELL_MODELS = $(if $(BASE_OUT),$(CHECKS_CELLS))
 
 # SLOW CORNER LIBRARIES
 # LVT first, since the first Liberty file sets the units and the first Vt gives the
@@ -543,8 +547,9 @@ signoff:
 # SIMULATION
 # The testbench at the largest lane count, outside sign-off, one run for each of the
 # design description's plusargs, at the core clock's period as sign-off gives it.
-BENCH := python3 -c 'import json, sys; bench = json.load(open("design.json"))["bench"]; \
-  value = bench[sys.argv[1]]; print(value if isinstance(value, str) else "\n".join(value))'
+BENCH := python3 -c 'import json, sys; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; \
+  value = bench.get(sys.argv[1], []); print(value if isinstance(value, str) else "\n".join(value))'
+BENCH_DEFINES = $(shell $(BENCH) defines)
 SIM_DIR := $(BUILD)/sim_lanes24
 .PHONY: sim-lanes24
 sim-lanes24:

@@ -51,8 +51,9 @@ sim-lanes21:
 SRAM_CHECK_DIR := $(SRAM_DIR)/read_check
 
 .PHONY: sram-read-check
-sram-read-check:
-	$(call bench_runs,$(SRAM_CHECK_DIR),read check,$(addprefix +define+,$(RTL_DEFINES)),rtl,$(SRAM_CHECK),)
+sram-read-check: $(RTL_CELL_MODELS)
+	$(call bench_runs,$(SRAM_CHECK_DIR),read check,$(addprefix +define+,$(RTL_DEFINES) $(BENCH_DEFINES)),$(RTL_DIR),\
+	  $(RTL_CELL_MODELS) $(SRAM_CHECK),)
 	@grep -h '^SRAM READ CHECK' $(SRAM_CHECK_DIR)/run*.log | \
 	  sed -E 's/^SRAM READ CHECK (.*) \(.*\): [0-9]+ reads, ([0-9]+) takes.*/\2 \1/' | \
 	  awk '{takes = $$1; $$1 = ""; total[substr($$0, 2)] += takes} \

@@ -4,13 +4,14 @@
 # the reference model. UHD_OPTIONS adds simulator options or plusargs to the run.
 UHD_DIR := $(OUT)/uhd_frame
 UHD_OPTIONS ?=
-UHD_SOURCES = $(addprefix +define+,$(RTL_DEFINES)) -I rtl -I tb $(RTL_FILES) tb/models/*.sv tb/vqe_uhd_tb.sv --top vqe_uhd_tb --seed 1
+UHD_SOURCES = $(addprefix +define+,$(RTL_DEFINES)) $(addprefix -I ,$(RTL_INCLUDE)) -I tb $(RTL_CELL_MODELS) $(RTL_FILES) \
+  tb/models/*.sv tb/vqe_uhd_tb.sv --top vqe_uhd_tb --seed 1
 
 # $(call uhd_run,LOG,OPTIONS)
 uhd_run = $(call simulate,$(2) $(UHD_SOURCES) +period_ns=0.9091) > $(1) 2>&1
 
 .PHONY: uhd-frame
-uhd-frame:
+uhd-frame: $(RTL_CELL_MODELS)
 	rm -rf $(UHD_DIR)/frame && mkdir -p $(UHD_DIR)/frame
 	@log=$(UHD_DIR)/frame/run.log; start=$$(date +%s); \
 	$(call uhd_run,$$log,+frames=extreme$(comma)motion $(UHD_OPTIONS)); status=$$?; \

@@ -9,7 +9,11 @@ findings of the review of the SRAM clock gates of release 1.1, read against the
 plan, the interface and the RTL before any layout was built, and rows ER-1 to
 ER-15 the findings of the review of the plan's ECO readiness for release 1.2.
 Row FR-1 is a finding of the review of the function of release 1.2 against the
-interface, and it is open. Rows UR-1 to UR-13 are the findings of the review of the plan's
+interface. It is closed in metal revision 1 of the 50p block (release 1.4) and
+open in the all-layer sources and the 60p derivative. Rows MR-1 to MR-13 are the
+findings of the review of that revision's RTL patch, change script and plan
+section (Dravite-VQE plan, section Metal revision 1) against the interface,
+before its layout was kept. Rows UR-1 to UR-13 are the findings of the review of the plan's
 UHD 60p derivative (section UHD 60p derivative) against the rest of the plan and the
 RTL at 21 lanes; UR-2 and UR-8 are open. Every other fix is in Dravite-VQE plan and
 Dravite-VQE interface as they stand. The
@@ -457,18 +461,145 @@ nothing covers that part yet.
        The edge is reached at 17, 18 and 24 lanes, whenever a start cycle ends
        on a control edge, which depends on the stream phase.
      - medium
-     - Open. The start condition must see ENABLE as it will be after the
-       next control edge: ENABLE AND (D OR NOT G), with D the D input of the
-       ENABLE flop and G the enable of the register bank's clock gate (commit
-       or control reset), in place of ENABLE at the start condition only, so
-       that RUNNING and the stream readies keep their timing. As a metal-only
-       change that is two ``INVx2`` and two ``NAND2x1`` of cluster
-       ``spare_2_10``, 4.4 to 5.6 um from the ENABLE flop in route-16, with
-       the start condition's input moved to the new net. The RTL is
-       unchanged.
-     - ``make function-points`` (fails at 17, 18 and 24 lanes, by a write and
-       by a control reset), ``make function-points-test`` (the start gated as
-       in the fix passes), run record function-points
+     - Closed in metal revision 1, open in rtl/ and in the 60p derivative.
+       The start condition must see ENABLE as it will be after the next
+       control edge, ENABLE AND (D OR NOT G), with D the D input of the ENABLE
+       flop and G the enable of the register bank's clock gate, at the start
+       condition only, so that RUNNING and the stream readies keep their
+       timing. Built from the flop's input logic this misses setup (MR-1), so
+       revision 1 registers the clear one control cycle ahead
+       (``enable_clearing``) and takes ENABLE AND NOT (clearing OR control
+       reset), which is equal in every cycle. The RTL patch is in eco/, and the
+       change uses eight spare cells of ``spare_0_10`` and ``spare_2_10``
+       (Dravite-VQE plan, section Metal revision 1).
+     - ``make function-points`` (FAIL at 17, 18, 21 and 24 lanes on rtl/, PASS
+       with 0 violations on the patched copy), ``make function-points-netlist``
+       (3 violations on route-16's netlist, 0 on revision 1's), run records
+       function-points and mr1-function-01
+   * - MR-1
+     - The design review's ENABLE AND (D OR NOT G), built from the ENABLE flop's
+       input logic, starts at the control reset synchronizer and the commit
+       and write registers, runs through the reset tree and that logic, and is
+       captured by the scheduler at the core edge in mid control cycle. On the
+       routed change it had -257.7 ps of setup slack at SS with ageing (into
+       ``u_scheduler.read_row[3]``), and the 88.9 um net from a NAND2x1 had
+       165.6 ps of transition against 120 ps.
+     - high
+     - The clear is registered one control cycle ahead in a spare flop on the
+       commit flop's leaf, from the commit's next state, and the start
+       condition takes ENABLE AND NOT (clearing OR reset) from an inverter.
+       The worst path through the start condition's input then has +84.7 ps
+       at SS with ageing and 65.2 ps of transition.
+     - ECO views (mr1-layout-01 failed, mr1-layout-02 clean), sign-off
+       mr1-signoff-01
+   * - MR-2
+     - A clear whose commit ends at control edge X also holds back a block
+       whose start cycle would end at the core edge before X. The base starts
+       that block, the revision starts it after ENABLE is set again. Section
+       Enable allowed either, but did not say what becomes of such a block.
+     - low
+     - Dravite-VQE interface, section Enable now says that the block does not
+       start and that the frame's records are those of a run without the
+       clear.
+     - ``make function-points``: every control edge is a clear's effect edge
+       in both stream phases, and each write trial sets ENABLE again and must
+       end with the calibration run's records, record for record (mr1-function-01)
+   * - MR-3
+     - A clear and a set of ENABLE in consecutive control cycles.
+     - none
+     - Commits are at least three control cycles apart (commit, B response,
+       then a new AW and W), so the two cannot meet. A set followed by a clear
+       leaves the core enabled for one control cycle less than the base.
+     - reading of the register bank against Dravite-VQE interface, section
+       Access rules; the testbench's ``test=axil``
+   * - MR-4
+     - A control reset at any point, with or without a block waiting to start,
+       and a core reset.
+     - none
+     - The reset term holds the start condition false from the first cycle of
+       the synchronized control reset. The new logic is all in the control
+       domain, so a core reset alone does not reach it.
+     - control-reset sweeps at 17, 18, 21 and 24 lanes on the patched copy and
+       at 18 on the routed netlist (mr1-function-01); ``test=ctrl_reset`` and
+       ``test=core_reset`` of the testbench with revision 1 (mr1-signoff-01)
+   * - MR-5
+     - ENABLE set while idle.
+     - none
+     - The start enable is 0 until the write's effect edge, as ENABLE is, so
+       no start is advanced or delayed against the base.
+     - running runs of ``make function-points`` (RUNNING 1 core cycle after
+       the effect edge, as in the base), the testbench's ``test=idle``
+   * - MR-6
+     - Writes that leave ENABLE alone: other registers, CTRL with ENABLE at 1,
+       a write without strobe 0, writes answered with SLVERR.
+     - none
+     - None of them sets ``enable_clearing``, so no start is delayed and the
+       rate is the base's.
+     - testbench ``test=workload`` (594 cycles per block), ``test=midwrite``,
+       ``test=axil``, ``test=errors``; rate runs of ``make function-points``;
+       ``make revision-equiv``
+   * - MR-7
+     - Scan shift and capture through the new gates.
+     - low
+     - No chain changes and ``scan_en`` still drives every clock gate's test
+       enable. The spare flop is not a scan flop, so ``enable_clearing`` and
+       the gates in front of it are not scan-testable. The other gates are
+       seen in capture through the scheduler's registers. Fault coverage was
+       not computed, as for the whole block.
+     - ``make scan-shift-sim`` on the revision's netlist and the ECO views in
+       the shift mode (mr1-signoff-01)
+   * - MR-8
+     - Values after reset in the four-state run.
+     - low
+     - ``enable_clearing`` is unknown until the first control edge in reset,
+       while the reset term holds the start condition false. The write
+       registers have no reset and are unknown until the first write, and the
+       commit's next state, 0 in reset, masks them.
+     - ``make xcheck-sim`` on the patched copy and on the revision's netlist
+       (mr1-signoff-01)
+   * - MR-9
+     - Hold at FF on the new paths, at the coincident control and core edge.
+     - none
+     - The new paths are longer than the base's from ENABLE. The worst hold
+       path through the start condition's input has +107.3 ps at FF.
+     - ECO views (mr1-layout-02), sign-off mr1-signoff-01
+   * - MR-10
+     - Whether pin A of ``_092464_`` serves the start condition alone.
+     - none
+     - The OR4 and the OR5 after it form NOT ``start_block`` from its eight
+       terms, so every load behind the pin is a use of ``start_block``, which
+       the patch changes too. The AO32 ``_108374_``, which takes NOT ENABLE
+       for ``run_next``, keeps its net.
+     - ``make revision-equiv`` (equal), and its two negative cases
+   * - MR-11
+     - The tie-low cell of revision bit 0 loses its load. The placement checks
+       fail a revision tie without exactly one load.
+     - none
+     - Those checks run at the placement of an all-layer build and never on a
+       revision, which keeps the base's placement.
+     - reading of flow/place_checks.tcl; sign-off's frozen check (placement
+       and base layers kept)
+   * - MR-12
+     - The plan's first text said the new path was captured by
+       ``u_scheduler.mode`` like the base's path from ENABLE with 393.7 ps of
+       slack, and FR-1 said the RTL is unchanged and the cells lie 4.4 to
+       5.6 um from the flop.
+     - low
+     - The worst end is ``read_row[3]`` through the FIRST_ROW adder; the
+       393.7 ps was the end at ``mode[1]``. The revision has an RTL patch in
+       eco/, and the change script reports each cell's distance. Text
+       corrected.
+     - none needed
+   * - MR-13
+     - The equivalence check found no partner for the spare flop among the
+       patched copy's registers and gave no answer within its budget (759 s
+       of search).
+     - low
+     - The checked copy of the netlist gives the spare flop the name of the
+       register that it stands for (eco/metal_revision_1_registers.txt). The
+       layout keeps the spare's name. A wrong pairing would not pass, since
+       nothing in the names is believed.
+     - ``make revision-equiv`` (equal in mr1-layout-02)
    * - UR-1
      - The plan said a frame one block wide meets 533 cycles per block at 21
        lanes. It runs at 546, and a frame two blocks wide at 522.

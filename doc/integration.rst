@@ -758,6 +758,44 @@ plan, section ECO readiness). For the chip team that means three things.
   revision's GDS, netlists, parasitics, constraints and timing models, which
   are written again for it.
 
+Releases and revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ==========  ==============  ======================  ===========================================
+Release     ID          Layout          DEF sha256              FR-1
+==========  ==========  ==============  ======================  ===========================================
+1.0         0x56510012  route-12        not in the records      not run; the start condition was the same
+1.1         0x56510012  route-14        ``b76910fe...3462be``   not run; the start condition was the same
+1.2, 1.2.1  0x56510012  route-16        ``195f3149...5b1e2df``  present (run record function-points)
+1.3 (60p)   0x56510015  60p-route-02    ``8f4df52c...9d0328``   present (run record 60p-function-01)
+1.4         0x56510112  mr1-layout-02   ``c9ace226...25cff158``  repaired (metal revision 1 of route-16)
+==========  ==========  ==============  ======================  ===========================================
+
+Release 1.4 is metal revision 1 of the 50p block. It repairs FR-1 (section Known
+limits of release 1.3) in the metal layers of route-16, and ID reads 0x56510112.
+A chip that holds release 1.2 or 1.2.1 takes it as follows.
+
+- Wafers whose layers below M1 were made for route-16 can take it. The
+  revision's GDS equals route-16's on every layer below M1, and on V7, M8, V8
+  and M9 (the supply grid and the M9 supply pins).
+- New masks are needed for M1 to M7 and V1 to V6 of the block's area only. The
+  chip's own layers outside the block do not change.
+- The abstract (LEF) is identical to route-16's, so the chip's floorplan, grid,
+  pin access and routing blockages stay.
+- The netlists, parasitics, timing models, resolved SDCs, clock arrivals and
+  reports are written again for the revision and replace route-16's. The scan
+  chain order is route-16's.
+- The chip's checks run again on the block's new views: flat timing with the
+  new netlist and SPEF, equivalence with the netlist, and DRC and LVS on the
+  merged GDS.
+- Software reads METAL_REVISION = 1 and may rely on ENABLE stopping the core as
+  Dravite-VQE interface, section Enable says, without the extra block of
+  release 1.2.
+
+The revision adds one flop, ``spare_0_10_dff0``, to the ``ctrl_clk`` tree. It is
+not on a scan chain, so the logic that registers a clear of ENABLE is not
+covered by scan test.
+
 
 UHD 60p derivative
 ------------------
@@ -837,12 +875,13 @@ Known limits
 - The UHD 60p derivative runs a frame one block wide at 546 cycles per block,
   above its limit of 533 (section Throughput), and its views carry the same cell
   name as the 50p block's (section UHD 60p derivative).
-- ENABLE cleared by a write or a control reset that takes effect at the edge
-  ending a block's start cycle does not stop that block. It runs both searches
-  and both input streams keep handshaking until its last search cycle, which
-  Dravite-VQE interface, section Enable does not allow. Software that clears
-  ENABLE must therefore expect one more block, and the streams to run until it
-  has passed its last search cycle.
+- In releases 1.0 to 1.3, ENABLE cleared by a write or a control reset that
+  takes effect at the edge ending a block's start cycle does not stop that
+  block. It runs both searches and both input streams keep handshaking until its
+  last search cycle, which Dravite-VQE interface, section Enable does not allow.
+  Software that clears ENABLE on those releases must therefore expect one more
+  block, and the streams to run until it has passed its last search cycle.
+  Release 1.4 (metal revision 1 of the 50p block) repairs this.
 - Hold at FF has 1.4 ps to spare inside the block (signoff-17), on the path from
   ``scan_in[12]`` into the shift input of ``u_weighting.candidate[13][9]``, the
   first register of chain 12. Sign-off times it in the functional mode, because

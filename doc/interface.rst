@@ -639,7 +639,8 @@ Every value of FRAME_SIZE is legal, so W and H run from 1 to 256.
 
 METAL_REVISION tells software which metal revision of an all-layer release it
 runs on. It is 0 in every all-layer release, where ID reads 0x565100nn, and a
-metal-only change sets it to the number of its revision.
+metal-only change sets it to the number of its revision. Metal revision 1 of
+the 50p block (release 1.4) reads 0x56510112.
 
 Access rules
 ~~~~~~~~~~~~
@@ -735,6 +736,11 @@ edge at which the write clearing ENABLE takes effect and the edge that ends
 cycle L of the block in flight (only the former when no block is in flight).
 From the second core edge after X, no handshake completes on ``win_`` or
 ``cur_`` until ENABLE is set again.
+
+A block whose searches would start in the control cycle that ends at the edge
+where the clear takes effect does not start. It is not in flight, so it starts
+once ENABLE is set again, and the frame's records are those of a run without
+the clear.
 
 Latch point
 ~~~~~~~~~~~

@@ -141,7 +141,9 @@ Not checked
 - The repair was shown by a force in the RTL simulation only. No netlist was
   patched, and the new path from the register bank into the start condition has
   not been timed or proved equivalent.
-- The directed testbench reads names inside the RTL, so it runs on no netlist.
+- The directed testbench reads names inside the RTL. Since release 1.4 a netlist
+  mode reads the same events from registers, and the sweeps run on routed
+  netlists too (run record mr1-function-01).
 - The rate runs check the record count, FRAME_COUNT and the framing errors, but
   not the records against the reference model, and run at width 1 only at 17 and
   24 lanes.

@@ -80,3 +80,7 @@ ci19,2026-12-23,adabd92,.ci/run with an empty environment from a clean checkout 
 60p-signoff-03,2026-12-23,adabd92,make signoff VARIANT=60p SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 29 passed; 0 of 13 steps failed; same DEF as 60p-route-02; 108 min on a shared machine),37.4,0.0,3.1,2 (0 short of tracks),0,14063,68210
 c50c,2026-12-23,299468c,make final of the 50p block from a clean checkout (DEF 195f3149... as route-16),,,,,,,
 ci20,2026-12-23,299468c,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 921 s; shared with one build),,,,,,,
+mr1-layout-01,2026-12-23,working tree before 9b775aa,make final REVISION=1 with ENABLE AND (D OR NOT G) from spare_2_10 (not kept: ECO views -257.7 ps setup at SS and 165.6 ps transition at the start condition),-257.7,,,,,,84400
+mr1-layout-02,2026-12-23,9b775aa,make final REVISION=1 with the clear registered in spare_0_10 (DEF c9ace226...; 24 pins and 20 nets; ECO views clean),29.6,0.0,1.4,,0,20683,84400
+mr1-function-01,2026-12-23,a3f432e,make function-points on rtl/ and with REVISION=1; make function-points-netlist on route-16 and mr1-layout-02 (FR-1 3 violations a sweep on the base and 0 on the revision),,,,,,,
+mr1-signoff-01,2026-12-23,d975540,signoff run signoff/dravite_vqe_r1.toml --record on mr1-layout-02 (SIGNOFF PASS; 29 passed; 44 min),29.6,0.0,1.4,,0,20683,84400

@@ -776,10 +776,11 @@ limits of release 1.3) in the metal layers of route-16, and ID reads 0x56510112.
 A chip that holds release 1.2 or 1.2.1 takes it as follows.
 
 - Wafers whose layers below M1 were made for route-16 can take it. The
-  revision's GDS equals route-16's on every layer below M1, and on V7, M8, V8
-  and M9 (the supply grid and the M9 supply pins).
-- New masks are needed for M1 to M7 and V1 to V6 of the block's area only. The
-  chip's own layers outside the block do not change.
+  revision's GDS equals route-16's shape for shape on every layer below M1, and
+  it differs on M2 to M7 and V1 to V6 only. M1, V7, M8, V8 and M9 (the supply
+  grid and the M9 supply pins) are unchanged (run record mr1-layout-01).
+- New masks are needed for M2 to M7 and V1 to V6 of the block's area. The
+  chip's own shapes outside the block do not change.
 - The abstract (LEF) is identical to route-16's, so the chip's floorplan, grid,
   pin access and routing blockages stay.
 - The netlists, parasitics, timing models, resolved SDCs, clock arrivals and

@@ -122,12 +122,17 @@ The equivalence check could not pair the spare flop with the patched copy's
 ``enable_clearing`` and gave no answer after 759 s of search (design review
 MR-13). The checked copy of the netlist now gives the flop that register's name
 (eco/metal_revision_1_registers.txt), and the check is then equal. Against the
-base sources and against the revision field's patch alone it must fail, and it
-did on mr1-layout-01 (a difference, and no answer after 300 s).
+base sources and against the revision field's patch alone it must fail. On
+mr1-layout-02 the first found a difference on ``axil_rdata[8]`` (exit 1), and the
+second found no relation between the registers within its 300 s (exit 2), so
+``make revision-equiv-base-test`` and ``make revision-equiv-field-test`` both
+pass. They behaved the same way on mr1-layout-01.
 
 Not run or not checked
 ----------------------
 
-- The negative equivalence cases on mr1-layout-02 run in the revision's sign-off
-  (run record release-1.4), not here.
+- Against the field's patch alone the check ends as no answer rather than a
+  difference. The changed netlist differs from that patch only in the start
+  condition, which shows only after a clear of ENABLE, and the search does not
+  find such a sequence within 300 s.
 - No antenna check: the kit has no antenna rules.

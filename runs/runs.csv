@@ -84,3 +84,6 @@ mr1-layout-01,2026-12-23,working tree before 9b775aa,make final REVISION=1 with 
 mr1-layout-02,2026-12-23,9b775aa,make final REVISION=1 with the clear registered in spare_0_10 (DEF c9ace226...; 24 pins and 20 nets; ECO views clean),29.6,0.0,1.4,,0,20683,84400
 mr1-function-01,2026-12-23,a3f432e,make function-points on rtl/ and with REVISION=1; make function-points-netlist on route-16 and mr1-layout-02 (FR-1 3 violations a sweep on the base and 0 on the revision),,,,,,,
 mr1-signoff-01,2026-12-23,d975540,signoff run signoff/dravite_vqe_r1.toml --record on mr1-layout-02 (SIGNOFF PASS; 29 passed; 44 min),29.6,0.0,1.4,,0,20683,84400
+mr1-signoff-02,2026-12-23,9a5d72d,make signoff REVISION=1 SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 30 passed; 0 of 20 steps failed; base DEF 195f3149... and revision DEF c9ace226... as recorded; 122 min on a shared machine),29.6,0.0,1.4,,0,20683,84400
+mr1-handoff-01,2026-12-23,9a5d72d,make handoff handoff-readback REVISION=1 and both check tests and make handoff-compare against handoff-07 from a clean checkout (all PASS; 22 views; LEF identical; read-back -2.7..+1.5 SS; 71 min),,,,,,,
+ci21,2026-12-23,2dfe00e,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 779 s; shared with both release runs),,,,,,,

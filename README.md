@@ -11,7 +11,9 @@ about 60,000 standard cells at synthesis and seven single-port SRAMs. Release 1.
 adds 137 clusters of spare cells and a metal revision field, so that a late change
 can be made in the metal layers alone. Release 1.3 adds the UHD 60p derivative,
 the same RTL at 21 lanes in the same outline and pins (section UHD 60p
-derivative).
+derivative). Release 1.4 is metal revision 1 of the 50p block, which repairs the
+ENABLE defect FR-1 in the metal layers of route-16 (section Metal revision 1 of
+the 50p block).
 
 ![Routed layout](doc/images/routed_layout.png)
 
@@ -63,6 +65,87 @@ FF, and the project's own reports on that layout (run record route-16).
 The layout carries 2,189 hold buffers (1,717 in route-14), 869 of them on SRAM
 inputs (404) and 843 on port paths (1,041) (run record route-16). Sign-off's
 power figure for the workload is 80.39 mW (80.05 mW in release 1.1).
+
+## Metal revision 1 of the 50p block (release 1.4)
+
+Release 1.4 repairs defect FR-1 (Dravite-VQE design review) in the metal layers
+of route-16 alone and reads ID 0x56510112 (METAL_REVISION 1). A clear of ENABLE
+that takes effect at the edge ending a block's start cycle now stops that block:
+the register bank registers such a clear one control cycle ahead
+(`enable_clearing`), and the scheduler's start condition takes ENABLE AND NOT
+(clearing OR control reset). The RTL change is a patch in eco/ applied to a copy
+of the sources, and the layout change is a script in eco/ that rewires nine spare
+cells of clusters `spare_0_10` and `spare_2_10` in a copy of route-16's routed
+database (Dravite-VQE plan, section Metal revision 1). rtl/ and every script of
+the base are unchanged, so `make final` still gives route-16's DEF, and
+`make <target> REVISION=1` builds and checks the revision under build/r1/.
+
+![Routed layout of metal revision 1](doc/images/routed_layout_r1.png)
+
+The picture is the revision's routed layout, mr1-layout-02, which looks as
+route-16 does: the change is 20 nets on M2 to M7 beside the register bank and
+between it and the scheduler.
+
+The release run, mr1-signoff-02, is `make signoff REVISION=1
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 9a5d72d (tag `v1.4`).
+It built route-16 again with the same DEF (`195f3149...5b1e2df`), made the
+change on it with the same result as mr1-layout-02 (DEF `c9ace226...25cff158`,
+20 nets rerouted, no other net's wires changed), and gave SIGNOFF PASS (30
+passed, the record included; frozen 12 of 12 items) with 0 of 20 steps failed, in 122 minutes on a machine shared with the
+hand-off. Besides the
+base's steps, those are the base-layer XOR (21 base layers equal), the ECO
+views (clean in the four views, with the paths through the start condition's
+input), the equivalence check (equal to the patched copy; a difference against
+route-16's sources and no answer against the field's patch alone, both as
+required), and the ENABLE sweeps on the patched copy and on the routed netlist.
+The hand-off, mr1-handoff-01, is `make handoff handoff-readback REVISION=1` with
+both check tests and `make handoff-compare` against handoff-07, from a clean
+checkout of the same commit: every view with SHA256SUMS, every check and
+read-back passing in 71 minutes, the read-back within -2.7 to +1.5 ps of flat
+timing at SS, -0.2 to +1.3 at TT and -0.3 to +1.2 at FF, and the abstract
+identical to route-16's. Against handoff-07 the control clock has one sink more
+(370), and only the AXI4-Lite outputs' model setup slack moved, by 4.8 to 8.9 ps
+(run records mr1-handoff-01 and release-1.4). CI (`.ci/run` on commit 2dfe00e,
+ci21) passed its 5 steps in 779 s.
+
+| Figure | route-16 (release 1.2.1) | Metal revision 1 (release 1.4) |
+|---|---|---|
+| ID | 0x56510012 | 0x56510112 |
+| FR-1: clears on a start cycle's edge that start the block (`make function-points`, 17/18/21/24 lanes) | 3 in each of 8 sweeps | 0 in each of 8 sweeps; every frame resumes with the records of a run without the clear |
+| FR-1 on the routed netlist (18 lanes, by a write / by a control reset) | 3 / 3 violations | 0 / 0 violations |
+| Sustained rate / record latency (testbench) | 594 / 14 cycles | 594 / 14 cycles |
+| UHD frame, all-extreme and motion | 593.20 cycles per block | 593.20 cycles per block |
+| Setup at SS aged | +29.6 ps | +29.6 ps |
+| Hold at FF | +1.4 ps | +1.4 ps |
+| New path through the start condition's input, setup at SS aged / hold at FF | | +84.7 ps / +107.3 ps, 65.2 ps of transition, 85.0 um of wire |
+| Clock skew / insertion at SS aged | 53.9 / 270.4 ps | 53.9 / 270.4 ps |
+| Max transition, clock / data | 53.4 / 87.5 ps | 53.4 / 87.5 ps |
+| Idle against sustained, standard cells / whole block (TT) | 7.1% / 7.4% | 7.1% / 7.4% (3.527 mW against 50.005 mW; 4.430 against 59.800) |
+| Sign-off power on the workload (TT) | 80.39 mW | 80.39 mW |
+| Static IR drop, VDD / VSS | 0.82% / 0.73% | 0.82% / 0.73% |
+| SLVT share | 5.4% | 5.4% |
+| Signal layers | M2-M7 | M2-M7 |
+| Hold buffers | 2,189 | 2,189 (the same cells) |
+| Cells added, removed, moved or resized | | 0 (sign-off's frozen check) |
+| Nets rerouted / other nets with changed wires | | 20 / 0 |
+| Routed wire length | 604,579 um | 604,750 um |
+| Spare cells left in the clusters used | `spare_0_10` 18, `spare_2_10` 18 | `spare_0_10` 11 (its tie-high shared with the revision bit), `spare_2_10` 16 |
+| Coverage, lines / branches | 99.9% / 99.0% | 99.9% / 99.0% |
+| Mutants, all / control | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20, the same draw and survivors |
+
+The route-16 figures are those of the table above (signoff-17 and the reports
+on route-16). The revision's come from its recorded sign-off run
+mr1-signoff-01 (recorded from the working tree that is commit d975540) and the
+project's reports on
+mr1-layout-02 (run records mr1-layout-01 and mr1-function-01). The revision
+keeps every cell where route-16 has it, so the clock, transition, power and
+hold-buffer figures move by less than their last digit. The one new sink on the
+clock tree is the spare flop that holds `enable_clearing`; it is not a scan flop,
+so that logic is not covered by scan test.
+
+FR-1 stays open in the all-layer sources (rtl/), which take the patch at their
+next all-layer release, and in the UHD 60p derivative (release 1.3) until it
+takes the same revision.
 
 ## UHD 60p derivative (release 1.3)
 
@@ -144,6 +227,13 @@ stage now buffers such a port, and the 50p block passes through it unchanged.
 
 ## Status
 
+Release 1.4 (tag `v1.4`) is metal revision 1 of the 50p block: FR-1 repaired in
+the metal layers of route-16, proved equal to the patched RTL, signed off under
+the release bars from a clean checkout and handed off with its models read back
+(section Metal revision 1 of the 50p block).
+Both runs used commit 9a5d72d (mr1-signoff-02, mr1-handoff-01); the later
+commits add documents only. FR-1 stays open in rtl/ and in the 60p derivative.
+
 Release 1.3 (tag `v1.3`) adds the UHD 60p derivative, signed off
 under the release bars from a clean checkout (60p-signoff-03) and handed off
 (60p-handoff-01), on the 50p block's outline and pins with the locked testbench
@@ -153,6 +243,16 @@ signed off and handed off. Release 1.2.1 (tag `v1.2.1`, commit 9fdf34f) keeps ro
 
 Closed:
 
+- Metal revision 1 of the 50p block (release 1.4): the RTL patch and change
+  script in eco/, reviewed before the layout was kept (Dravite-VQE design
+  review, rows MR-1 to MR-13), with the clear of ENABLE registered a cycle ahead
+  in a spare flop because the review's combinational form missed setup by
+  257.7 ps once routed. The ENABLE sweeps pass with 0 violations at 17, 18, 21
+  and 24 lanes on the patched copy and at 18 on the routed netlist, every held
+  block resumes with the records of a run without the clear, the testbench
+  passes all ten runs with revision 1, and route-16's base layers, pins,
+  placement, clock tree and supply grid are kept (run records mr1-layout-01 and
+  mr1-function-01).
 - The UHD 60p derivative at 21 lanes (section UHD 60p derivative): the plan's
   section with the lane count from the pass table and the size corrected to the
   first synthesis (68,217 cells), its review (Dravite-VQE design review, rows
@@ -245,15 +345,16 @@ Open and noticed:
   derivative; the ECO stage repairs it after routing, and placement itself was
   not changed.
 
-- Functional defect FR-1 (Dravite-VQE design review): ENABLE cleared by a write
-  or a control reset that takes effect on the control edge ending a block's start
-  cycle does not stop that block. It runs both searches and both input streams
-  keep handshaking until its last search cycle, which Dravite-VQE interface,
-  section Enable does not allow. The edge is reachable at 17, 18 and 24 lanes (3
-  of about 1,200 swept clears at each count, every one on that edge). The repair
-  takes ENABLE AND (D OR NOT G) at the scheduler's start condition only, four
-  gates from spare cluster `spare_2_10` beside the ENABLE flop; it is not applied,
-  and `make function-points` reports FAIL for it (run record function-points).
+- Functional defect FR-1 (Dravite-VQE design review) is repaired in release 1.4
+  only. The all-layer sources (rtl/) and the 60p derivative still start a block
+  whose start cycle ends on the edge at which a clear of ENABLE takes effect, and
+  `make function-points` on rtl/ reports FAIL for it at 17, 18, 21 and 24 lanes,
+  3 of about 1,000 to 1,250 swept clears at each, by a write and by a control
+  reset (run record mr1-function-01). rtl/ takes the patch in eco/ at its next
+  all-layer release.
+- The spare flop that holds `enable_clearing` in release 1.4 is not a scan
+  flop, so that logic is not covered by scan test, and no fault coverage was
+  computed for the block.
 - At 18 lanes a frame one block wide runs at 642 cycles per block, above the
   640-cycle limit; frames two or more blocks wide run at 618 or less, and the
   integration notes state that (section Throughput).
@@ -271,15 +372,16 @@ Open and noticed:
   went from 232 to 444 (run record route-16).
 - Bank S0's SRAM gate is fed through a repeater, as the tree step adds one on a
   feed longer than 100 um; its pin arrives at 262.6 ps, the latest SRAM pin.
-- A metal revision cannot pass the locked testbench, which expects ID bits 15:8
-  at 0: a revision's sign-off needs that expectation renewed (Dravite-VQE plan,
-  section ECO readiness). The demonstration's netlist was not simulated, and no
-  DRC, LVS or full sign-off ran on its layout.
-- Open review findings (Dravite-VQE design review): no demonstration of a spare
-  register added in control logic, no per-lane spare report, little hold capacity
-  among the spares near the SRAM pins (no delay cells), no revision released to
-  test the hand-off deltas, the ECO comparison not covering SS hold and FF setup,
-  and the power rails below M7 not compared by the revision checks.
+- The testbench's lock was lifted for release 1.4, whose only change to the bench
+  is that the expected METAL_REVISION comes from the build (`git diff v1.3 --`
+  on tb/vqe_tb.sv, tb/vqe_tb_*.svh, tb/vqe_sram_activity.svh, tb/scan_shift_tb.sv,
+  tb/xcheck_tb.sv, tb/models/ and tests/cases shows nothing else). The bench is
+  locked again from the released commit.
+- Open review findings (Dravite-VQE design review): no per-lane spare report,
+  little hold capacity among the spares near the SRAM pins (no delay cells), the
+  ECO comparison not covering SS hold and FF setup, and the power rails below M7
+  not compared by the revision checks. Release 1.4 now shows a spare register
+  added in control logic and a released revision's hand-off deltas.
 - Synthesis writes 13,336 gates with two inputs on one net, for area (an AO32x1
   wired as an AO22), and 13,142 remain after routing in route-14. Sign-off and
   the timing models time those inputs one at a time; the router times them as
@@ -359,6 +461,20 @@ Every target takes `VARIANT=60p` for the UHD 60p derivative, which builds under
 build/60p/ with its own design description, sign-off configuration and clock
 reference (section UHD 60p derivative). `make sim-lanes21` runs the testbench at
 21 lanes, and `make function-points` covers 21 lanes against 533 cycles per block.
+
+`REVISION=1` builds metal revision 1 of the 50p block under build/r1/ (section
+Metal revision 1 of the 50p block). `make final REVISION=1` builds the base in
+build/ first, checks its DEF against route-16's and makes the change on a copy
+of its routed database; `make signoff REVISION=1` runs twenty steps, the base's
+thirteen and `revision-xor` (base layers against route-16's GDS),
+`revision-views` (the ECO views, with the paths through the start condition's
+input), `revision-equiv` with `revision-equiv-base-test` and
+`revision-equiv-field-test` (the changed netlist against the patched copy, and
+against route-16's sources and the field's patch alone, where it must fail),
+`function-points` on the patched copy and `function-points-netlist` (the ENABLE
+sweeps on the routed netlist, also on route-16's with plain `make
+function-points-netlist`). The tools that run each step are listed in
+tools/README.rst.
 
 ## Hand-off
 

@@ -375,8 +375,8 @@ Open and noticed:
 - The testbench's lock was lifted for release 1.4, whose only change to the bench
   is that the expected METAL_REVISION comes from the build (`git diff v1.3 --`
   on tb/vqe_tb.sv, tb/vqe_tb_*.svh, tb/vqe_sram_activity.svh, tb/scan_shift_tb.sv,
-  tb/xcheck_tb.sv, tb/models/ and tests/cases shows nothing else). The bench is
-  locked again from the released commit.
+  tb/xcheck_tb.sv, tb/models/ and tests/cases shows nothing else). Meanwhile the
+  lock holds the two limits files and tests/cases only.
 - Open review findings (Dravite-VQE design review): no per-lane spare report,
   little hold capacity among the spares near the SRAM pins (no delay cells), the
   ECO comparison not covering SS hold and FF setup, and the power rails below M7

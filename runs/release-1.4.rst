@@ -45,6 +45,15 @@ FF, 80.39 mW, IR drop 0.82% and 0.73%, coverage 99.9% and 99.0%, mutants 26 of
   PASS enable-edge LANES 18, ENABLE cleared by a control reset: 1249 trials, 3 with the clear on the
   edge ending a start cycle, ..., 0 violations, ...
 
+Sign-off's own table of ends (timing/func/SS/sta.tsv) gives the new path the
+same slack as the ECO views::
+
+  slack  max  setup  0  0.084707  u_scheduler.read_row[3]$_DFF_P_/D  u_ctrl_reset_sync.sync_second$_DFF_P_/QN
+
+That table keeps the worst path of each end, and at FF every end of the new
+logic has a scan or register path with less hold than the new path, so the new
+path's hold at FF (+107.3 ps) comes from the ECO views alone.
+
 ``make eco-compare`` put the ECO stage's views within 0.000 ps of this sign-off
 run on the 20 worst ends of each mode and check, and the mutant proofs proved 4,
 4-rows, 13-context, 29 and 30, with 13 undecided and outside the list, as on

@@ -117,7 +117,7 @@ ci21) passed its 5 steps in 779 s.
 | UHD frame, all-extreme and motion | 593.20 cycles per block | 593.20 cycles per block |
 | Setup at SS aged | +29.6 ps | +29.6 ps |
 | Hold at FF | +1.4 ps | +1.4 ps |
-| New path through the start condition's input, setup at SS aged / hold at FF | | +84.7 ps / +107.3 ps, 65.2 ps of transition, 85.0 um of wire |
+| New path through the start condition's input, setup at SS aged / hold at FF | | +84.7 ps (ECO views and sign-off, into `read_row[3]`) / +107.3 ps (ECO views), 65.2 ps of transition, 85.0 um of wire |
 | Clock skew / insertion at SS aged | 53.9 / 270.4 ps | 53.9 / 270.4 ps |
 | Max transition, clock / data | 53.4 / 87.5 ps | 53.4 / 87.5 ps |
 | Idle against sustained, standard cells / whole block (TT) | 7.1% / 7.4% | 7.1% / 7.4% (3.527 mW against 50.005 mW; 4.430 against 59.800) |

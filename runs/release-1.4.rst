@@ -65,6 +65,11 @@ Not run or not checked
 ----------------------
 
 - The 50p block's own ``make signoff`` was not run again. Its DEF was rebuilt
-  byte for byte in both release runs, and CI ran its test steps.
+  byte for byte in both release runs, and CI ran its test steps. The steps whose
+  make files changed for the revision (``sram-read-check``, ``uhd-frame``,
+  ``xcheck-sim``, ``idle-power-report``) and ``make function-points-test`` were
+  run on the 50p block's working build at commit b4c9422 and passed with the
+  figures of release 1.2.1 (594 and 14 cycles, 593.20 over the UHD frame, idle
+  7.1% and 7.4%).
 - The hand-off GDS carries its date, so its sum differs from the sign-off run's
   GDS; its layers were not compared again.

@@ -36,7 +36,7 @@ FF, 80.39 mW, IR drop 0.82% and 0.73%, coverage 99.9% and 99.0%, mutants 26 of
   metal_eco_views: PASS, clean in the four views
   through _092464_/A view func/slow: setup 84.7 ps slew 65.2 ps hold 202.3 ps slew 81.3 ps
   through _092464_/A view func/fast: setup 471.7 ps slew 42.4 ps hold 107.3 ps slew 44.5 ps
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  revision-equiv: equal to the patched copy (exit 0)
   revision-equiv-base-test: PASS, the changed netlist is not equal to the base sources
   revision-equiv-field-test: PASS, the changed netlist is not equal to the revision field alone
   PASS enable-edge LANES 18, ENABLE cleared by a write: 1249 trials, 3 with the clear on the edge

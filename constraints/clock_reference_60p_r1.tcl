@@ -6,10 +6,10 @@
 # typical ctrl_clk: 370 registers
 # fast core_clk: 16412 registers
 # fast ctrl_clk: 370 registers
-set ::vqe_clock_layout c74d471ada629e64ecdcdfb1135306c29f82f5f9339781d0bde370aa6b66c34d
-dict set ::vqe_clock_reference slow core_clk {212.030 253.756}
-dict set ::vqe_clock_reference slow ctrl_clk {225.898 267.493}
-dict set ::vqe_clock_reference typical core_clk {162.842 187.600}
-dict set ::vqe_clock_reference typical ctrl_clk {175.285 199.414}
-dict set ::vqe_clock_reference fast core_clk {135.932 155.912}
-dict set ::vqe_clock_reference fast ctrl_clk {147.122 166.862}
+set ::vqe_clock_layout 3769b50c0c021d725152673e9cd20dc592d40376660341b4b8c3c8a1b34a6d29
+dict set ::vqe_clock_reference slow core_clk {212.036 253.763}
+dict set ::vqe_clock_reference slow ctrl_clk {226.074 267.693}
+dict set ::vqe_clock_reference typical core_clk {162.847 187.605}
+dict set ::vqe_clock_reference typical ctrl_clk {175.412 199.544}
+dict set ::vqe_clock_reference fast core_clk {135.936 155.917}
+dict set ::vqe_clock_reference fast ctrl_clk {147.218 166.968}

@@ -7,5 +7,6 @@ set ::revision_base [dict create \
   start_master OR4 \
   start_pin A \
   start_near enable_flop \
+  clear_decode_near commit_flop \
   clear_buffer 0]
 source [file join [file dirname [info script]] metal_revision_1_change.tcl]

@@ -222,24 +222,53 @@ if {$inversions % 2} {
   utl::error FLW 1366 "metal revision 1: $start_gate/[dict get $::revision_base start_pin] carries ENABLE, expected NOT ENABLE"
 }
 
-# Pending clear, beside the commit flop
-lassign [nearest_cluster $commit_flop {dff nand nor nand inv nand}] flop nand_word nor_strobe nand_data inv_data nand_reset
-set word_n [odb::dbNet_create $block metal_eco_clear_word_n]
-set strobe [odb::dbNet_create $block metal_eco_clear_strobe]
-set data [odb::dbNet_create $block metal_eco_clear_data_n]
-set clear_next [odb::dbNet_create $block metal_eco_clear_next]
-set clear_n [odb::dbNet_create $block metal_eco_clear_n]
-set clear_or_reset [odb::dbNet_create $block metal_eco_clear_or_reset]
+# Pending clear, beside the commit flop (clear_decode_near commit_flop). Where the
+# write registers lie far from the commit flop (clear_decode_near enable_flop), the
+# write word, strobe and data are decoded beside the ENABLE flop, among the write
+# registers, and a spare buffer takes the decode to the commit flop's cluster, so
+# that no write register's output crosses the die.
+if {[dict get $::revision_base clear_decode_near] eq "enable_flop"} {
+  lassign [nearest_cluster $enable_flop {nand nor buf}] nand_decode nor_decode buf_decode
+  lassign [nearest_cluster $commit_flop {dff nand inv nand}] flop nand_commit inv_data nand_reset
+  set decode_n [odb::dbNet_create $block metal_eco_clear_decode_n]
+  set decode [odb::dbNet_create $block metal_eco_clear_decode]
+  set decode_far [odb::dbNet_create $block metal_eco_clear_decode_buffered]
+  set data [odb::dbNet_create $block metal_eco_clear_data_n]
+  set clear_next [odb::dbNet_create $block metal_eco_clear_next]
+  set clear_n [odb::dbNet_create $block metal_eco_clear_n]
+  set clear_or_reset [odb::dbNet_create $block metal_eco_clear_or_reset]
 
-move_pin [pin_of $nand_word A] $commit_next
-move_pin [pin_of $nand_word B] $word_is_ctrl
-[pin_of $nand_word Y] connect $word_n
-move_pin [pin_of $nor_strobe A] $word_n
-move_pin [pin_of $nor_strobe B] $strobe_n
-[pin_of $nor_strobe Y] connect $strobe
-move_pin [pin_of $nand_data A] $strobe
-move_pin [pin_of $nand_data B] $data_n
-[pin_of $nand_data Y] connect $data
+  # NOT (write word is CTRL AND write data bit 0 at 0), then AND strobe 0
+  move_pin [pin_of $nand_decode A] $word_is_ctrl
+  move_pin [pin_of $nand_decode B] $data_n
+  [pin_of $nand_decode Y] connect $decode_n
+  move_pin [pin_of $nor_decode A] $decode_n
+  move_pin [pin_of $nor_decode B] $strobe_n
+  [pin_of $nor_decode Y] connect $decode
+  move_pin [pin_of $buf_decode A] $decode
+  [pin_of $buf_decode Y] connect $decode_far
+  move_pin [pin_of $nand_commit A] $commit_next
+  move_pin [pin_of $nand_commit B] $decode_far
+  [pin_of $nand_commit Y] connect $data
+} else {
+  lassign [nearest_cluster $commit_flop {dff nand nor nand inv nand}] flop nand_word nor_strobe nand_data inv_data nand_reset
+  set word_n [odb::dbNet_create $block metal_eco_clear_word_n]
+  set strobe [odb::dbNet_create $block metal_eco_clear_strobe]
+  set data [odb::dbNet_create $block metal_eco_clear_data_n]
+  set clear_next [odb::dbNet_create $block metal_eco_clear_next]
+  set clear_n [odb::dbNet_create $block metal_eco_clear_n]
+  set clear_or_reset [odb::dbNet_create $block metal_eco_clear_or_reset]
+
+  move_pin [pin_of $nand_word A] $commit_next
+  move_pin [pin_of $nand_word B] $word_is_ctrl
+  [pin_of $nand_word Y] connect $word_n
+  move_pin [pin_of $nor_strobe A] $word_n
+  move_pin [pin_of $nor_strobe B] $strobe_n
+  [pin_of $nor_strobe Y] connect $strobe
+  move_pin [pin_of $nand_data A] $strobe
+  move_pin [pin_of $nand_data B] $data_n
+  [pin_of $nand_data Y] connect $data
+}
 move_pin [pin_of $inv_data A] $data
 [pin_of $inv_data Y] connect $clear_next
 move_pin [pin_of $flop D] $clear_next

@@ -37,6 +37,25 @@ dravite_vqe_60p,setup_slack_ns,0.037441
 dravite_vqe_60p,synth_cells,68210
 dravite_vqe_60p,timed_endpoints,69160
 dravite_vqe_60p,wire_length_um,676572
+dravite_vqe_60p_r1,bench_cycles_per_block,498
+dravite_vqe_60p_r1,bench_idle_end_ns,20312
+dravite_vqe_60p_r1,bench_idle_start_ns,316
+dravite_vqe_60p_r1,bench_record_latency_cycles,14
+dravite_vqe_60p_r1,bench_workload_end_ns,54472
+dravite_vqe_60p_r1,bench_workload_start_ns,664
+dravite_vqe_60p_r1,cell_area_um2,14062.6
+dravite_vqe_60p_r1,core_area_um2,40157.3
+dravite_vqe_60p_r1,die_area_um2,41943
+dravite_vqe_60p_r1,excepted_endpoints,8
+dravite_vqe_60p_r1,exceptions,10
+dravite_vqe_60p_r1,hold_slack_ns,0.003202
+dravite_vqe_60p_r1,max_delays_ns,2.7273
+dravite_vqe_60p_r1,period_ns,0.9091
+dravite_vqe_60p_r1,power_mw,88.2875
+dravite_vqe_60p_r1,setup_slack_ns,0.027629
+dravite_vqe_60p_r1,synth_cells,68309
+dravite_vqe_60p_r1,timed_endpoints,69162
+dravite_vqe_60p_r1,wire_length_um,676919
 dravite_vqe_r1,bench_cycles_per_block,594
 dravite_vqe_r1,bench_idle_end_ns,20312
 dravite_vqe_r1,bench_idle_start_ns,316

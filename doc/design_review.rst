@@ -10,10 +10,11 @@ plan, the interface and the RTL before any layout was built, and rows ER-1 to
 ER-15 the findings of the review of the plan's ECO readiness for release 1.2.
 Row FR-1 is a finding of the review of the function of release 1.2 against the
 interface. It is closed in metal revision 1 of the 50p block (release 1.4) and
-open in the all-layer sources and the 60p derivative. Rows MR-1 to MR-13 are the
-findings of the review of that revision's RTL patch, change script and plan
-section (Dravite-VQE plan, section Metal revision 1) against the interface,
-before its layout was kept. Rows UR-1 to UR-13 are the findings of the review of the plan's
+of the 60p derivative (release 1.5), and open in the all-layer sources. Rows
+MR-1 to MR-13 are the findings of the review of the 50p revision's RTL patch,
+change script and plan section (Dravite-VQE plan, section Metal revision 1)
+against the interface, before its layout was kept, and rows MR-14 and MR-15
+the findings on the derivative's change before its layout was kept. Rows UR-1 to UR-13 are the findings of the review of the plan's
 UHD 60p derivative (section UHD 60p derivative) against the rest of the plan and the
 RTL at 21 lanes; UR-2 and UR-8 are open. Every other fix is in Dravite-VQE plan and
 Dravite-VQE interface as they stand. The
@@ -461,7 +462,7 @@ nothing covers that part yet.
        The edge is reached at 17, 18 and 24 lanes, whenever a start cycle ends
        on a control edge, which depends on the stream phase.
      - medium
-     - Closed in metal revision 1, open in rtl/ and in the 60p derivative.
+     - Closed in metal revision 1 of both builds, open in rtl/.
        The start condition must see ENABLE as it will be after the next
        control edge, ENABLE AND (D OR NOT G), with D the D input of the ENABLE
        flop and G the enable of the register bank's clock gate, at the start
@@ -470,12 +471,14 @@ nothing covers that part yet.
        revision 1 registers the clear one control cycle ahead
        (``enable_clearing``) and takes ENABLE AND NOT (clearing OR control
        reset), which is equal in every cycle. The RTL patch is in eco/, and the
-       change uses eight spare cells of ``spare_0_10`` and ``spare_2_10``
-       (Dravite-VQE plan, section Metal revision 1).
+       change uses eight spare cells of ``spare_0_10`` and ``spare_2_10`` on
+       route-16 and ten of ``spare_1_13``, ``spare_0_7`` and ``spare_4_10`` on
+       60p-route-02 (Dravite-VQE plan, section Metal revision 1).
      - ``make function-points`` (FAIL at 17, 18, 21 and 24 lanes on rtl/, PASS
        with 0 violations on the patched copy), ``make function-points-netlist``
-       (3 violations on route-16's netlist, 0 on revision 1's), run records
-       function-points and mr1-function-01
+       (3 violations on route-16's and 60p-route-02's netlists, 0 on each
+       revision 1's), run records function-points, mr1-function-01 and
+       mr1-60p-function-01
    * - MR-1
      - The design review's ENABLE AND (D OR NOT G), built from the ENABLE flop's
        input logic, starts at the control reset synchronizer and the commit
@@ -600,6 +603,29 @@ nothing covers that part yet.
        layout keeps the spare's name. A wrong pairing would not pass, since
        nothing in the names is believed.
      - ``make revision-equiv`` (equal in mr1-layout-02)
+   * - MR-14
+     - The derivative's change with its cells placed as on route-16 (the
+       start enable's gates beside the ENABLE flop) crosses the die twice on
+       the reset synchronizer's path to the start gate, which lies 60 um from
+       the ENABLE flop and 100 um from the synchronizer.
+     - high
+     - The start enable's two gates take the cluster nearest the start gate
+       and NOT ENABLE from the net that the start pin leaves, and a spare
+       BUFx2 drives the pending clear OR reset (eco/metal_revision_1_60p.tcl).
+       Before: -52.1 ps setup at SS aged; after: +27.6 ps.
+     - ``make revision-views VARIANT=60p REVISION=1`` (run record
+       mr1-60p-layout-01, layouts -01 and -03)
+   * - MR-15
+     - Decoded beside the commit flop as on route-16, the clear draws the
+       derivative's write strobe, write data and decode outputs about 100 um
+       across the die, over the 120 ps transition limit. The ECO views judge
+       slew against the Liberty limits and do not show it.
+     - high
+     - The decode is made among the write registers, in the cluster nearest
+       the ENABLE flop, and a spare BUFx2 takes it to the commit flop's
+       cluster. Before: 208.5 ps at SS; after: within the limit.
+     - sign-off's electrical check (run record mr1-60p-layout-01, layouts -02
+       and -03; release run, run record release-1.5)
    * - UR-1
      - The plan said a frame one block wide meets 533 cycles per block at 21
        lanes. It runs at 546, and a frame two blocks wide at 522.

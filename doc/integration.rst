@@ -761,15 +761,16 @@ plan, section ECO readiness). For the chip team that means three things.
 Releases and revisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-==========  ==========  ==============  ======================  ===========================================
-Release     ID          Layout          DEF sha256              FR-1
-==========  ==========  ==============  ======================  ===========================================
-1.0         0x56510012  route-12        not in the records      not run; the start condition was the same
-1.1         0x56510012  route-14        ``b76910fe...3462be``   not run; the start condition was the same
-1.2, 1.2.1  0x56510012  route-16        ``195f3149...5b1e2df``  present (run record function-points)
-1.3 (60p)   0x56510015  60p-route-02    ``8f4df52c...9d0328``   present (run record 60p-function-01)
-1.4         0x56510112  mr1-layout-02   ``c9ace226...25cff158``  repaired (metal revision 1 of route-16)
-==========  ==========  ==============  ======================  ===========================================
+==========  ==========  =================  =======================  ===========================================
+Release     ID          Layout             DEF sha256               FR-1
+==========  ==========  =================  =======================  ===========================================
+1.0         0x56510012  route-12           not in the records       not run; the start condition was the same
+1.1         0x56510012  route-14           ``b76910fe...3462be``    not run; the start condition was the same
+1.2, 1.2.1  0x56510012  route-16           ``195f3149...5b1e2df``   present (run record function-points)
+1.3 (60p)   0x56510015  60p-route-02       ``8f4df52c...9d0328``    present (run record 60p-function-01)
+1.4         0x56510112  mr1-layout-02      ``c9ace226...25cff158``  repaired (metal revision 1 of route-16)
+1.5 (60p)   0x56510115  mr1-60p-layout-03  ``3769b50c...b34a6d29``  repaired (metal revision 1 of 60p-route-02)
+==========  ==========  =================  =======================  ===========================================
 
 Release 1.4 is metal revision 1 of the 50p block. It repairs FR-1 (section Known
 limits of release 1.3) in the metal layers of route-16, and ID reads 0x56510112.
@@ -796,6 +797,18 @@ A chip that holds release 1.2 or 1.2.1 takes it as follows.
 The revision adds one flop, ``spare_0_10_dff0``, to the ``ctrl_clk`` tree. It is
 not on a scan chain, so the logic that registers a clear of ENABLE is not
 covered by scan test.
+
+Release 1.5 is metal revision 1 of the UHD 60p derivative, the same repair in the
+metal layers of 60p-route-02, and ID reads 0x56510115. A chip that holds
+release 1.3 in its engine slots takes it in the same way as above, with
+60p-route-02 in place of route-16: its layers below M1 equal 60p-route-02's
+shape for shape, it differs on M2 to M7 and V1 to V6 only (run record
+mr1-60p-layout-01), its abstract is identical to 60p-route-02's and so to the
+50p block's, and its other views replace release 1.3's. Its added flop is
+``spare_0_7_dff0``, on the commit flop's leaf of the ``ctrl_clk`` tree, also
+outside the scan chains. A chip that builds both encoders takes release 1.4 in
+the 50p engines and release 1.5 in the 60p engines; both read METAL_REVISION
+= 1, and the lane count in ID tells them apart.
 
 
 UHD 60p derivative

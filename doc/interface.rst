@@ -640,7 +640,8 @@ Every value of FRAME_SIZE is legal, so W and H run from 1 to 256.
 METAL_REVISION tells software which metal revision of an all-layer release it
 runs on. It is 0 in every all-layer release, where ID reads 0x565100nn, and a
 metal-only change sets it to the number of its revision. Metal revision 1 of
-the 50p block (release 1.4) reads 0x56510112.
+the 50p block (release 1.4) reads 0x56510112, and metal revision 1 of the UHD
+60p derivative (release 1.5) reads 0x56510115.
 
 Access rules
 ~~~~~~~~~~~~

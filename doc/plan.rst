@@ -1346,9 +1346,14 @@ the next core edge, like the base's path from ENABLE. The worst of them ends at
 reach the start condition within about 265 ps of the control clock's arrival at
 its flops. Hold is checked at the coincident edge, at FF.
 
-The change script (eco/metal_revision_1.tcl) takes its cells from the spare
-clusters nearest the commit flop and the ENABLE flop that have them free,
-which in route-16 are ``spare_0_10`` and ``spare_2_10``:
+The change is one script for both builds (eco/metal_revision_1_change.tcl),
+and a short script for each build names the cells and nets of its layout that
+synthesis named (eco/metal_revision_1.tcl for route-16, and
+eco/metal_revision_1_60p.tcl for the 60p derivative, subsection Metal revision
+1 of the 60p derivative below). The script checks every name before a pin
+moves. For route-16 it takes its cells from the spare clusters nearest the
+commit flop and the ENABLE flop that have them free, which are ``spare_0_10``
+and ``spare_2_10``:
 
 ======================  ===========  ==============================================
 Spare cell              Master       Function
@@ -1398,6 +1403,62 @@ adds these steps to the base's:
   alone;
 - ``make function-points`` on the patched copy and the ENABLE sweeps on the
   changed routed netlist.
+
+Metal revision 1 of the 60p derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the same patch at 21 lanes on 60p-route-02, the layout of
+release 1.3, and reads ID 0x56510115. ``make <target> VARIANT=60p REVISION=1``
+builds it under ``build/60p/r1/``, with its own design description
+(``design_60p_r1.json``), sign-off configuration (the derivative's limits and a
+frozen table from 60p-route-02's DEF) and clock reference, and its sign-off
+adds the same steps as the 50p revision's. ``make final VARIANT=60p`` still
+gives 60p-route-02's DEF, since the revision stage checks that sum before it
+starts.
+
+The derivative's layout differs where it matters. The write word's decode of
+CTRL is the AND3 ``_045256_``, NOT ``start_block`` is the OR5 ``_098390_``,
+whose pin A takes NOT ENABLE from the flop's buffer tree through the inverter
+``rebuffer26656``, and the reset synchronizer reaches its first inverter
+through one repair buffer. The commit flop and the reset synchronizer lie near
+the south edge at x = 122 um, the ENABLE flop and the write registers about
+100 um east at x = 202 um, and the start gate 60 um north of those, at
+(155, 80) um. No cluster is near all three, so the cells are placed by what
+each part of the logic needs:
+
+==================================  ===========  =====================================================
+Spare cell                          Master       Function
+==================================  ===========  =====================================================
+``spare_1_13_nand0``                NAND2x1      NOT (write word is CTRL AND write data bit 0 at 0)
+``spare_1_13_nor0``                 NOR2x1       and strobe 0
+``spare_1_13_buf0``                 BUFx2        the decode, to the commit flop's cluster
+``spare_0_7_nand0``                 NAND2x1      NOT (commit next AND decode)
+``spare_0_7_inv0``                  INVx2        D of ``enable_clearing``
+``spare_0_7_dff0``                  DFFHQNx1     ``enable_clearing``, on the commit flop's leaf
+``spare_0_7_nand1``                 NAND2x1      ``enable_clearing`` OR reset
+``spare_0_7_buf0``                  BUFx2        the same, to the start gate's cluster
+``spare_4_10_nor0``                 NOR2x1       ``cfg_start_enable``
+``spare_4_10_inv0``                 INVx2        NOT ``cfg_start_enable``, to pin A of ``_098390_``
+==================================  ===========  =====================================================
+
+- The decode sits among the write registers, in the cluster nearest the ENABLE
+  flop (``spare_1_13``). Decoded beside the commit flop as in route-16, the
+  write registers' outputs crossed the die and broke the 120 ps transition
+  limit (208.5 ps at SS on the write strobe's output).
+- The spare flop, its D logic and the OR with the reset sit in the cluster
+  nearest the commit flop (``spare_0_7``), on the commit flop's ungated leaf
+  ``clknet_leaf_1_ctrl_clk``, beside the reset synchronizer.
+- The start enable's two gates sit in the cluster nearest the start gate
+  (``spare_4_10``), and take NOT ENABLE from the net that pin A leaves, which
+  already runs there. Beside the ENABLE flop, as in route-16, the reset
+  synchronizer's path through them missed setup by 52.1 ps at SS aged.
+- Both nets that cross the die (about 108 and 110 um) are driven by the
+  clusters' BUFx2 spares.
+
+Bit 0 of the revision field moves to the tie-high of ``spare_0_13``, the
+cluster nearest its load. The change uses 11 spare cells, route-16's nine and
+the two buffers, and it is equal in function to route-16's change: the
+equivalence check proves each against the patched copy at its own lane count.
 
 
 UHD 60p derivative

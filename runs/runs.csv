@@ -87,3 +87,7 @@ mr1-signoff-01,2026-12-23,d975540,signoff run signoff/dravite_vqe_r1.toml --reco
 mr1-signoff-02,2026-12-23,9a5d72d,make signoff REVISION=1 SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 30 passed; 0 of 20 steps failed; base DEF 195f3149... and revision DEF c9ace226... as recorded; 122 min on a shared machine),29.6,0.0,1.4,,0,20683,84400
 mr1-handoff-01,2026-12-23,9a5d72d,make handoff handoff-readback REVISION=1 and both check tests and make handoff-compare against handoff-07 from a clean checkout (all PASS; 22 views; LEF identical; read-back -2.7..+1.5 SS; 71 min),,,,,,,
 ci21,2026-12-23,2dfe00e,.ci/run with an empty environment from a clean checkout (5 passed; 0 failed; 779 s; shared with both release runs),,,,,,,
+mr1-60p-layout-01,2026-12-23,working tree before b247675,make final VARIANT=60p REVISION=1 with the cells placed as on route-16 (not kept: ECO views -52.1 ps setup at SS from the reset synchronizer through spare_1_13),-52.1,,,,,,95355
+mr1-60p-layout-02,2026-12-23,b247675,make final VARIANT=60p REVISION=1 with the start gates in spare_4_10 and a spare buffer (not kept: sign-off electrical 13 pins over 120 ps; worst 208.5 ps at SS on the write strobe's output),27.1,0.0,3.1,,,,95355
+mr1-60p-layout-03,2026-12-23,7f8907e,make final VARIANT=60p REVISION=1 with the decode among the write registers (DEF 3769b50c...; 28 pins and 24 nets; ECO views clean; sign-off slack and electrical PASS),27.6,0.0,3.2,,0,14190,95355
+mr1-60p-function-01,2026-12-23,7f8907e,make function-points VARIANT=60p REVISION=1; make function-points-netlist VARIANT=60p on 60p-route-02 and with REVISION=1 on mr1-60p-layout-03 (FR-1 3 violations a sweep on the base netlist and 0 on the revision),,,,,,,

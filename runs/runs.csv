@@ -91,3 +91,6 @@ mr1-60p-layout-01,2026-12-23,working tree before b247675,make final VARIANT=60p 
 mr1-60p-layout-02,2026-12-23,b247675,make final VARIANT=60p REVISION=1 with the start gates in spare_4_10 and a spare buffer (not kept: sign-off electrical 13 pins over 120 ps; worst 208.5 ps at SS on the write strobe's output),27.1,0.0,3.1,,,,95355
 mr1-60p-layout-03,2026-12-23,7f8907e,make final VARIANT=60p REVISION=1 with the decode among the write registers (DEF 3769b50c...; 28 pins and 24 nets; ECO views clean; sign-off slack and electrical PASS),27.6,0.0,3.2,,0,14190,95355
 mr1-60p-function-01,2026-12-23,7f8907e,make function-points VARIANT=60p REVISION=1; make function-points-netlist VARIANT=60p on 60p-route-02 and with REVISION=1 on mr1-60p-layout-03 (FR-1 3 violations a sweep on the base netlist and 0 on the revision),,,,,,,
+mr1-60p-signoff-01,2026-12-23,7f8907e,signoff run signoff/dravite_vqe_60p_r1.toml --record on mr1-60p-layout-03 (SIGNOFF PASS; 29 passed; 46 min),27.6,0.0,3.2,,0,14063,68309
+mr1-60p-signoff-02,2026-12-23,0b8e1b2,make signoff VARIANT=60p REVISION=1 SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 30 passed; 0 of 20 steps failed; base DEF 8f4df52c... and revision DEF 3769b50c... as recorded; 100 min on a shared machine),27.6,0.0,3.2,,0,14063,68309
+mr1-60p-handoff-01,2026-12-23,0b8e1b2,make handoff handoff-readback VARIANT=60p REVISION=1 and both check tests and make handoff-compare against 60p-handoff-01 from a clean checkout (all PASS; LEF 0 differences; ctrl_clk 370 sinks; 63 min),,,,,,,

@@ -66,6 +66,56 @@ The layout carries 2,189 hold buffers (1,717 in route-14), 869 of them on SRAM
 inputs (404) and 843 on port paths (1,041) (run record route-16). Sign-off's
 power figure for the workload is 80.39 mW (80.05 mW in release 1.1).
 
+## Release 1.5: metal revision 1 of the UHD 60p derivative
+
+Release 1.5 (tag `v1.5`, commit 0b8e1b2) repairs FR-1 in the metal layers of
+60p-route-02 alone with the 50p revision's RTL patch at 21 lanes, and reads ID
+0x56510115. `make <target> VARIANT=60p REVISION=1` builds it under
+build/60p/r1/; `make final VARIANT=60p` still gives 60p-route-02's DEF
+(`8f4df52c...9d0328`, checked by every revision build), and the 50p revision
+rebuilt from the shared change script gives its DEF byte for byte
+(`c9ace226...25cff158`). The change rewires 11 spare cells of `spare_1_13`
+(decode among the write registers, beside the ENABLE flop), `spare_0_7`
+(the pending clear beside the commit flop) and `spare_4_10` (beside the start
+gate), and moves revision bit 0 to `spare_0_13_tiehi0` (Dravite-VQE plan,
+section Metal revision 1 of the 60p derivative). The cells do not all come from
+the cluster nearest the ENABLE flop: with the start gates there the reset
+synchronizer's path missed setup by 52.1 ps, and with the decode beside the
+commit flop the write registers' outputs broke the 120 ps transition limit
+(run record mr1-60p-layout-01; design review MR-14, MR-15).
+
+![Routed layout of the derivative's metal revision 1](doc/images/routed_layout_60p_r1.png)
+
+| Figure | 60p-route-02 (release 1.3) | Metal revision 1 (release 1.5) | Run |
+|---|---|---|---|
+| ID | 0x56510015 | 0x56510115 | bench |
+| FR-1 sweeps on the RTL (17/18/21/24 lanes) | 3 violations in each of 8 | 0 in each of 8 | mr1-60p-function-01 |
+| FR-1 on the routed netlist, 21 lanes (write / control reset) | 3 / 3 | 0 / 0 | mr1-60p-function-01 |
+| Bench (10 runs), rate / latency | 498 / 14 cycles | 498 / 14 cycles | mr1-60p-signoff-01 |
+| Setup at SS aged | +37.4 ps | +27.6 ps (the new path) | mr1-60p-signoff-01 |
+| Hold at FF | +3.1 ps | +3.2 ps | mr1-60p-signoff-01 |
+| New path: setup SS aged / hold FF / transition / wire | | +27.6 ps into `read_row[3]` / +147.2 ps / 81.2 ps / 123.0 um | mr1-60p-layout-03 (ECO views), sign-off's table of ends |
+| Sign-off power (TT) | 88.29 mW | 88.29 mW | mr1-60p-signoff-01 |
+| Static IR drop, VDD | 0.94% | 0.94% | mr1-60p-signoff-01 |
+| Coverage, lines / branches | 100% / 99.2% | 100% / 99.2% | mr1-60p-signoff-01 |
+| Mutants, all / control | 28 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | mr1-60p-signoff-01 |
+| Cells added, removed, moved, resized | | 0 | frozen check |
+| Nets rerouted / untouched nets with moved wires | | 24 (25 in sign-off's count) / 1 (`_062094_`) | mr1-60p-layout-03 |
+| Base layers against 60p-route-02's GDS | | 21 equal; differences on M2-M7, V1-V6 only | revision-xor |
+| Equivalence | | equal to the patched copy; not equal to 60p-route-02's sources; no answer against the field alone | revision-equiv and its tests |
+| LEF against 60p-handoff-01 | | 0 differences; ctrl_clk 370 sinks (369) | mr1-60p-handoff-01 |
+
+The release run, mr1-60p-signoff-02, is `make signoff VARIANT=60p REVISION=1
+SIGNOFF_FLAGS=--release` from a clean checkout of 0b8e1b2: SIGNOFF PASS (30
+passed, the record included), 0 of 20 steps failed, 100 minutes. The hand-off,
+mr1-60p-handoff-01, is `make handoff handoff-readback VARIANT=60p REVISION=1`
+with both check tests and `make handoff-compare` against 60p-handoff-01 from a
+clean checkout of the same commit: all passed in 63 minutes (run record
+release-1.5). The 60p-route-02 figures are release 1.3's (60p-signoff-03).
+Not copied here: the release run's clock, transition, idle-power and hold-class
+figures (the steps passed) and the per-interface model slack against
+60p-handoff-01 (the read-back passed at SS, TT and FF).
+
 ## Metal revision 1 of the 50p block (release 1.4)
 
 Release 1.4 repairs defect FR-1 (Dravite-VQE design review) in the metal layers
@@ -232,7 +282,7 @@ the metal layers of route-16, proved equal to the patched RTL, signed off under
 the release bars from a clean checkout and handed off with its models read back
 (section Metal revision 1 of the 50p block).
 Both runs used commit 9a5d72d (mr1-signoff-02, mr1-handoff-01); the later
-commits add documents only. FR-1 stays open in rtl/ and in the 60p derivative.
+commits add documents only. Release 1.5 (tag `v1.5`, commit 0b8e1b2) is the same repair on the 60p derivative (section Release 1.5). FR-1 stays open only in the all-layer sources (rtl/), which take the patch at their next all-layer release.
 
 Release 1.3 (tag `v1.3`) adds the UHD 60p derivative, signed off
 under the release bars from a clean checkout (60p-signoff-03) and handed off

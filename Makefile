@@ -24,20 +24,14 @@ $(error VARIANT is 50p or 60p, not $(VARIANT))
 endif
 
 # METAL REVISION
-# REVISION=1 builds metal revision 1 of the variant's released layout under
-# $(OUT)/r1: the change script in eco/ on a copy of the base's routed database and
-# the RTL patch in eco/ on a copy of the base's sources (Dravite-VQE plan, section
-# ECO readiness). The base itself is built in the variant's own folder.
+# Metal revision 1 of route-16 and of 60p-route-02 (releases 1.4 and 1.5) is built
+# from commit 0b8e1b2 (tag v1.5) with REVISION=1. Its scripts and patches stay in
+# eco/, but the sources have changed since, so this tree builds no revision.
 REVISION ?= 0
-ifeq ($(REVISION),0)
-REVISION_SUFFIX :=
-else ifeq ($(REVISION),1)
-BASE_OUT := $(OUT)
-OUT := $(OUT)/r1
-REVISION_SUFFIX := _r1
-else
-$(error REVISION is 0 or 1, not $(REVISION))
+ifneq ($(REVISION),0)
+$(error metal revision $(REVISION) builds at commit 0b8e1b2 (tag v1.5), not from these sources)
 endif
+REVISION_SUFFIX :=
 SUFFIX := $(VARIANT_SUFFIX)$(REVISION_SUFFIX)
 
 include tools/tools.mk
@@ -521,7 +515,7 @@ SIGNOFF_FULL_DIR := $(OUT)/signoff/full
 FINAL_HANDOFF = HANDOFF_DB=$(FINAL_VIEWS)/$(TOP).def HANDOFF_NETLIST=$(FINAL_VIEWS)/$(TOP).v \
   HANDOFF_SPEF=$(FINAL_VIEWS)/$(TOP).spef NETLIST=$(FINAL_VIEWS)/$(TOP).v SCAN_CHAIN_LIST=$(FINAL_VIEWS)/scan_chains.txt
 SIGNOFF_REPORTS = clock-report transition-report idle-power-report layout-checks scan-shift-sim xcheck-sim \
-  hold-classes mutant-proofs sram-read-check pins-check eco-compare uhd-frame $(REVISION_REPORTS)
+  hold-classes mutant-proofs sram-read-check pins-check eco-compare uhd-frame function-points $(REVISION_REPORTS)
 
 .PHONY: signoff signoff-full
 signoff-full:
@@ -609,5 +603,3 @@ include tests/uhd/uhd.mk
 # CONTROL AND RATE POINTS
 include tests/function/function.mk
 
-# METAL REVISION
-include eco/revision.mk

@@ -16,6 +16,17 @@ create_clock -name ctrl_clk -period 10000 -waveform {0 5000} [get_ports ctrl_clk
 set_clock_uncertainty -setup 27 [get_clocks {core_clk ctrl_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ctrl_clk}]
 
+# PIN OFFSET
+# The chip delivers the two clocks to the block's pins balanced to each other, and either
+# pin may lead the other by up to 20 ps at every corner (Dravite-VQE integration notes,
+# section Clocks). Every path between the domains carries that offset on top of the
+# uncertainty above, in both directions.
+set vqe_pin_offset 20
+foreach {vqe_from vqe_to} {core_clk ctrl_clk ctrl_clk core_clk} {
+    set_clock_uncertainty -setup [expr {27 + $vqe_pin_offset}] -from [get_clocks $vqe_from] -to [get_clocks $vqe_to]
+    set_clock_uncertainty -hold [expr {8 + $vqe_pin_offset}] -from [get_clocks $vqe_from] -to [get_clocks $vqe_to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

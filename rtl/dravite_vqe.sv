@@ -93,6 +93,7 @@ module dravite_vqe #(
 
   // CONTROL REGISTERS
   logic         cfg_enable;
+  logic         cfg_start_enable;
   logic         cfg_start;
   logic [7:0]   cfg_width_m1;
   logic [7:0]   cfg_height_m1;
@@ -113,6 +114,7 @@ module dravite_vqe #(
   ) u_axil_regs (
     .clk           (ctrl_clk),
     .rst           (ctrl_rst),
+    .core_rst      (core_rst),
     .test_enable   (scan_en),
     .axil_awaddr   (axil_awaddr),
     .axil_awvalid  (axil_awvalid),
@@ -133,6 +135,7 @@ module dravite_vqe #(
     .axil_rready   (axil_rready),
     .irq           (irq),
     .cfg_enable    (cfg_enable),
+    .cfg_start_enable (cfg_start_enable),
     .cfg_start     (cfg_start),
     .cfg_width_m1  (cfg_width_m1),
     .cfg_height_m1 (cfg_height_m1),
@@ -209,6 +212,7 @@ module dravite_vqe #(
     .clk                       (core_clk),
     .rst                       (core_rst),
     .cfg_enable                (cfg_enable),
+    .cfg_start_enable          (cfg_start_enable),
     .cfg_start                 (cfg_start),
     .cfg_width_m1              (cfg_width_m1),
     .cfg_height_m1             (cfg_height_m1),

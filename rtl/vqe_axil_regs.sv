@@ -4,6 +4,7 @@ module vqe_axil_regs #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst,     // the core domain's reset, read at control edges
   input  logic         test_enable,
   input  logic [11:0]  axil_awaddr,
   input  logic         axil_awvalid,
@@ -24,6 +25,7 @@ module vqe_axil_regs #(
   input  logic         axil_rready,
   output logic         irq,
   output logic         cfg_enable,
+  output logic         cfg_start_enable,
   output logic         cfg_start,
   output logic [7:0]   cfg_width_m1,
   output logic [7:0]   cfg_height_m1,
@@ -144,16 +146,52 @@ module vqe_axil_regs #(
     .gated_clk   (config_clk)
   );
 
+  // ENABLE CLEARED AT THE NEXT CONTROL EDGE
+  // The scheduler's start condition must see a clear of ENABLE in the commit's own
+  // cycle, so that no block starts at the edge where ENABLE falls. A commit is known
+  // one cycle ahead, so the clear is registered then. Taken from the commit and the
+  // write registers directly, it would miss the core edge in mid control cycle.
+  logic enable_clearing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_clearing <= 1'b0;
+    end else begin
+      enable_clearing <= aw_full && w_full && !commit && !b_valid && write_ctrl && write_strobe[0]
+                         && !write_data[0];
+    end
+  end
+
+  assign cfg_start_enable = cfg_enable && !enable_clearing && !rst;
+
   logic       frame_irq_enable;
   logic       error_irq_enable;
   logic [7:0] coh_table [16];
   logic [7:0] mask_table [16];
+
+  // CTRL is cleared by the control reset. FRAME_SIZE and the weight tables are
+  // cleared only at an edge where both domains are in reset, as at power-up, so a
+  // control reset alone leaves the frame configuration that software set in force
+  // at the next latch point. At power-up both resets are asserted together at one
+  // control edge at least (Dravite-VQE interface, section Power-up).
+  logic power_up_rst;
+
+  assign power_up_rst = rst && core_rst;
 
   always_ff @(posedge config_clk) begin
     if (rst) begin
       cfg_enable <= 1'b0;
       frame_irq_enable <= 1'b0;
       error_irq_enable <= 1'b0;
+    end else if (commit && write_ctrl && write_strobe[0]) begin
+      cfg_enable <= write_data[0];
+      frame_irq_enable <= write_data[1];
+      error_irq_enable <= write_data[2];
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (power_up_rst) begin
       cfg_width_m1 <= 8'd239;
       cfg_height_m1 <= 8'd134;
       for (int k = 0; k < 16; k++) begin
@@ -161,11 +199,6 @@ module vqe_axil_regs #(
         mask_table[k] <= 8'(64 - 3 * k);
       end
     end else if (commit) begin
-      if (write_ctrl && write_strobe[0]) begin
-        cfg_enable <= write_data[0];
-        frame_irq_enable <= write_data[1];
-        error_irq_enable <= write_data[2];
-      end
       if (write_frame_size && write_strobe[0]) begin
         cfg_width_m1 <= write_data[7:0];
       end

@@ -7,6 +7,7 @@ module vqe_scheduler #(
 
   // control registers
   input  logic       cfg_enable,
+  input  logic       cfg_start_enable,
   input  logic       cfg_start,
   input  logic [7:0] cfg_width_m1,
   input  logic [7:0] cfg_height_m1,
@@ -201,7 +202,7 @@ module vqe_scheduler #(
   // buffer. A beat taken in the boundary cycle itself waits for the next one.
   assign need_bubble = cur_held && !bb_write;
 
-  assign start_block = (mode == IDLE) && flags_fresh && started && cfg_enable
+  assign start_block = (mode == IDLE) && flags_fresh && started && cfg_start_enable
                        && rows_ready && source_ready && credits_ready;
 
   always_comb begin

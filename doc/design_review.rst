@@ -10,7 +10,8 @@ plan, the interface and the RTL before any layout was built, and rows ER-1 to
 ER-15 the findings of the review of the plan's ECO readiness for release 1.2.
 Row FR-1 is a finding of the review of the function of release 1.2 against the
 interface. It is closed in metal revision 1 of the 50p block (release 1.4) and
-of the 60p derivative (release 1.5), and open in the all-layer sources. Rows
+of the 60p derivative (release 1.5), and in the all-layer sources from commit
+eb66c89, so the next all-layer layouts of both builds carry the repair. Rows
 MR-1 to MR-13 are the findings of the review of the 50p revision's RTL patch,
 change script and plan section (Dravite-VQE plan, section Metal revision 1)
 against the interface, before its layout was kept, and rows MR-14 and MR-15
@@ -462,7 +463,8 @@ nothing covers that part yet.
        The edge is reached at 17, 18 and 24 lanes, whenever a start cycle ends
        on a control edge, which depends on the stream phase.
      - medium
-     - Closed in metal revision 1 of both builds, open in rtl/.
+     - Closed in metal revision 1 of both builds, and in rtl/ from commit
+       eb66c89, which takes the revision's logic with METAL_REVISION at 0.
        The start condition must see ENABLE as it will be after the next
        control edge, ENABLE AND (D OR NOT G), with D the D input of the ENABLE
        flop and G the enable of the register bank's clock gate, at the start
@@ -474,8 +476,9 @@ nothing covers that part yet.
        change uses eight spare cells of ``spare_0_10`` and ``spare_2_10`` on
        route-16 and ten of ``spare_1_13``, ``spare_0_7`` and ``spare_4_10`` on
        60p-route-02 (Dravite-VQE plan, section Metal revision 1).
-     - ``make function-points`` (FAIL at 17, 18, 21 and 24 lanes on rtl/, PASS
-       with 0 violations on the patched copy), ``make function-points-netlist``
+     - ``make function-points`` (FAIL at 17, 18, 21 and 24 lanes on the
+       sources of releases 1.2 and 1.3, PASS with 0 violations on the patched
+       copy and on rtl/ at commit eb66c89), ``make function-points-netlist``
        (3 violations on route-16's and 60p-route-02's netlists, 0 on each
        revision 1's), run records function-points, mr1-function-01 and
        mr1-60p-function-01

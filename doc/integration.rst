@@ -187,10 +187,12 @@ Clocks
 ``core_clk`` runs at 1.1 GHz (909.1 ps) and ``ctrl_clk`` at 550 MHz (1818.2
 ps). Both come from the same PLL, and every rising edge of ``ctrl_clk`` must
 fall on a rising edge of ``core_clk``. The two domains exchange data every
-cycle with no synchronizer, so the two clocks must reach the block's pins
-aligned. Any offset between the two pins adds to the skew between the domains
-inside the block. Each clock has its own tree in the block, and the ``ctrl_clk``
-tree is balanced to the ``core_clk`` tree.
+cycle with no synchronizer, so the chip must deliver the two clocks to the
+block's pins balanced to each other. The ``ctrl_clk`` pin may arrive from 20 ps
+before to 20 ps after the ``core_clk`` pin, at every corner. Sign-off covers
+that offset with extra clock uncertainty on every path between the two clocks
+(section Timing corners and derates). Each clock has its own tree in the block,
+and the ``ctrl_clk`` tree is balanced to the ``core_clk`` tree.
 
 Insertion delay is the late arrival of the rising edge at a register or SRAM
 clock pin, counted from the block's clock pin. Skew is the spread of that
@@ -266,10 +268,14 @@ Over both clocks together the clock report on route-16 read 53.9 ps of skew and
 270.4 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.7% of the
 trunk on M6 and M7 and at least 99.5% on the way to each of the 35 gates. Over
 the registers alone sign-off read 22.5 ps of skew (signoff-17). For balancing the
-four engines, the chip's tree should take the mean arrival as each engine's
-insertion delay at that corner. The timing models give the same tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, as a table
-over the clock's input transition.
+four engines, the chip's tree should balance the two clock pins of each engine
+to each other, within the offset above, and take one insertion delay for the
+engine at each corner from the timing models. It should not balance each pin to
+its own mean arrival, because the block's own trees already balance the two
+clocks from pins that arrive together. The models give the block's tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, as a
+table over the clock's input transition, and the engine's insertion delay is
+that of the ``core_clk`` pin.
 
 
 Port budgets
@@ -376,9 +382,12 @@ and writes START, whose write must take effect at edge m+2 of the core reset or
 later. ENABLE is still set from before the reset. The rate controller must
 treat a core reset as the end of the record stream.
 
-After a control reset alone every control register returns to its reset value,
-so ENABLE is 0 and the core stops at its next block boundary. Setting ENABLE
-again resumes at the same place.
+A control reset alone clears CTRL and STATUS, so ENABLE is 0 and the core
+stops at its next block boundary. FRAME_SIZE and the weight tables keep the
+values that software wrote, because only both resets together, as at power-up,
+return them to their reset values. When software starts its dropped writes
+again after the reset and sets ENABLE, the core resumes at the same place with
+that configuration.
 
 
 Scan
@@ -551,7 +560,10 @@ Timing corners and derates
      - FF, 0.77 V, 0 C
      - as TT
 
-Clock uncertainty is 27 ps for setup and 8 ps for hold at every corner.
+Clock uncertainty is 27 ps for setup and 8 ps for hold at every corner. On
+every path between ``core_clk`` and ``ctrl_clk``, in either direction, the
+functional and shift constraints add 20 ps to each for the offset between the
+clock pins (section Clocks), which gives 47 ps for setup and 28 ps for hold.
 
 The timing models carry these derates in their setup and hold checks at the
 inputs, but their clock-to-output arcs are written without them. The chip must
@@ -895,7 +907,10 @@ Known limits
   last search cycle, which Dravite-VQE interface, section Enable does not allow.
   Software that clears ENABLE on those releases must therefore expect one more
   block, and the streams to run until it has passed its last search cycle.
-  Release 1.4 (metal revision 1 of the 50p block) repairs this.
+  Releases 1.4 and 1.5 (metal revision 1 of the two builds) repair this.
+- METAL_REVISION reads 0 on every all-layer release, so software cannot tell
+  the next all-layer releases, which carry the ENABLE repair, from releases 1.2
+  and 1.3 by ID.
 - Hold at FF has 1.4 ps to spare inside the block (signoff-17), on the path from
   ``scan_in[12]`` into the shift input of ``u_weighting.candidate[13][9]``, the
   first register of chain 12. Sign-off times it in the functional mode, because

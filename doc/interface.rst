@@ -442,55 +442,55 @@ bits 11:2 select the register and bits 1:0 are ignored. ``axil_awprot`` and
      - FRAME_SIZE
      - RW
      - 0x008600EF
-     - control
+     - power-up
      - frame size in blocks, minus one
    * - 0x020
      - COHERENCE_WEIGHTS0
      - RW
      - 0x58504840
-     - control
+     - power-up
      - Wc[0] to Wc[3]
    * - 0x024
      - COHERENCE_WEIGHTS1
      - RW
      - 0x78706860
-     - control
+     - power-up
      - Wc[4] to Wc[7]
    * - 0x028
      - COHERENCE_WEIGHTS2
      - RW
      - 0x98908880
-     - control
+     - power-up
      - Wc[8] to Wc[11]
    * - 0x02C
      - COHERENCE_WEIGHTS3
      - RW
      - 0xB8B0A8A0
-     - control
+     - power-up
      - Wc[12] to Wc[15]
    * - 0x030
      - MASKING_WEIGHTS0
      - RW
      - 0x373A3D40
-     - control
+     - power-up
      - Wm[0] to Wm[3]
    * - 0x034
      - MASKING_WEIGHTS1
      - RW
      - 0x2B2E3134
-     - control
+     - power-up
      - Wm[4] to Wm[7]
    * - 0x038
      - MASKING_WEIGHTS2
      - RW
      - 0x1F222528
-     - control
+     - power-up
      - Wm[8] to Wm[11]
    * - 0x03C
      - MASKING_WEIGHTS3
      - RW
      - 0x1316191C
-     - control
+     - power-up
      - Wm[12] to Wm[15]
    * - 0x040
      - FRAME_SCORE
@@ -517,8 +517,11 @@ bits 11:2 select the register and bits 1:0 are ignored. ``axil_awprot`` and
      - constant
      - identity, metal revision and ``LANES`` (nn, 0x11 at 17 lanes)
 
-The domain tells which reset returns a register to its reset value, and ID
-never changes while the block runs. Every other address is unmapped.
+The domain tells which reset returns a register to its reset value. Control
+registers are reset by the control reset and core registers by the core reset.
+Power-up registers are reset only at a control edge at which both resets are
+asserted, as at power-up (section Resets). ID never changes while the block
+runs. Every other address is unmapped.
 
 Fields
 ~~~~~~
@@ -813,10 +816,12 @@ rising edges of the domain's own clock.
   domain can still complete at edge k+1. From edge k+2 on, no handshake of that
   domain completes.
 - The domain's ready and valid outputs are low from just after edge k+1, and
-  its registers are cleared at edge k+2.
+  the registers of its domain (section Registers) are cleared at edge k+2.
 - Let m be the first edge at which the pin is sampled high again. The reset
   ends just after edge m+1. The first cycle after the reset is the cycle
   between edges m+1 and m+2, and a handshake can complete at edge m+2.
+- The reset is asserted at edges k+2 to m+1. The power-up registers are
+  cleared at every control edge at which both resets are asserted.
 - The pin must be sampled low at two edges at least, so that every register
   sees two reset edges.
 
@@ -834,7 +839,8 @@ Core reset alone
 - All core state is cleared: the strip and block counts, the record queue
   and its credits, the pipeline and the started state, and both buffers count
   as empty. FRAME_SCORE, FRAME_COUNT and FRAME_CYCLES read 0.
-- The control registers keep their values and stay readable and writable.
+- The control and power-up registers keep their values and stay readable and
+  writable.
   STATUS.RUNNING reads 0, and the other STATUS bits keep their values. A frame
   end or an error that the core was signalling at the reset may be lost.
 - After the reset the core waits for START with both input readies low, so a
@@ -844,24 +850,31 @@ Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 - A transaction whose response had not been taken is dropped without a
-  response, and the master starts it again after the reset.
-- Every control register returns to its reset value, and ``irq`` falls after
-  edge k+2.
+  response, and the master starts it again after the reset. A write whose AW
+  and W handshakes had completed may already have taken effect (section Access
+  rules).
+- CTRL, COMMAND, STATUS and the AXI4-Lite state return to their reset values,
+  and ``irq`` falls after edge k+2. FRAME_SIZE and both weight tables keep their
+  values.
 - ENABLE is now 0, so the core stops at its next block boundary (section
   Enable). It keeps its started state, its frame position, its shadow copies and
   FRAME_SCORE, FRAME_COUNT and FRAME_CYCLES. Setting ENABLE resumes at the same
-  place. Frame size and tables written before that take effect at the next latch
-  point, and otherwise the reset values apply there.
+  place. The next latch point takes the frame size and tables that were in force
+  before the reset, or those that software writes after it.
 - Core events during the reset do not reach STATUS.
 - A transaction offered in the first cycle after the reset completes normally.
+  A CTRL write that sets ENABLE, dropped by the reset and started again in that
+  cycle, therefore resumes the core with the configuration that software set.
 
 Power-up
 ~~~~~~~~
 
 At power-up both pins must be held low, with both clocks running, until each
-has been sampled low at two edges. Until then every output is unknown. The two
-resets may be released in either order. From edge k+2 of each domain's reset
-on, that domain's ready and valid outputs are never unknown, and neither is
+has been sampled low at two edges. Until then every output is unknown. Because
+the pins are low together, both resets are asserted at one control edge at
+least, which returns FRAME_SIZE and the weight tables to their reset values.
+The two resets may be released in either order. From edge k+2 of each domain's
+reset on, that domain's ready and valid outputs are never unknown, and neither is
 ``irq`` in the control domain. ``rec_tdata``, ``rec_tlast``, ``rec_tuser`` and
 the AXI4-Lite response and data outputs may be unknown while their valid is
 low.

@@ -385,7 +385,9 @@ read of its encoded search, that is the cycle in which that read's address and
 
 The source search of block b starts in a cycle in which all of these hold:
 
-- the core is started and ENABLE is set;
+- the core is started, ENABLE is set, the control reset is not asserted, and
+  no write that clears ENABLE takes effect at the edge that ends this cycle or
+  the next (section Metal revision 1);
 - all 16 rows of b are in the block buffer;
 - source strips c and c+1 of b's row are fully written;
 - the record queue has a free credit for each of b's records (one, or two when
@@ -532,7 +534,9 @@ Timing
 
 The slow corner is SS at 0.63 V and 100 C with 5% OCV, and a further 4% late
 derate on every cell for ageing (1.09 late in all). Hold is also checked at FF.
-Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. Paths between the two
+clocks take 20 ps more of each, because the chip may deliver either clock pin up
+to 20 ps ahead of the other.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -689,7 +693,8 @@ case 1). The synchronizer output ``rst`` is the only reset that the logic sees,
 and it acts in three ways, all from the same clock edge:
 
 - it is the synchronous reset of every flop of its domain, so every functional
-  register can become a scan flop;
+  register can become a scan flop (FRAME_SIZE and the weight tables take it only
+  together with the core domain's reset, as at power-up);
 - it forces every clock gate of its domain open, the SRAM gates aside;
 - it gates the domain's ready and valid outputs combinationally.
 
@@ -1287,9 +1292,15 @@ Metal revision 1
 
 Metal revision 1 of the 50p block repairs FR-1 (Dravite-VQE design review) in
 the metal layers of route-16, the layout of releases 1.2 and 1.2.1, and sets
-METAL_REVISION to 1, so ID reads 0x56510112. The base release's RTL and
-scripts stay as they are, so ``make final`` still gives route-16's DEF, and
-``make <target> REVISION=1`` builds the revision under ``build/r1/``.
+METAL_REVISION to 1, so ID reads 0x56510112. The revision stays as released.
+It builds at commit 0b8e1b2 (tag v1.5), where the base release's RTL and
+scripts are those of route-16, ``make final`` gives route-16's DEF and ``make
+<target> REVISION=1`` builds the revision under ``build/r1/``. Its scripts and
+patch stay in eco/, but later sources build no revision.
+
+From commit eb66c89 rtl/ carries the same repair (``enable_clearing`` and
+``cfg_start_enable`` below) with METAL_REVISION at 0, so the next all-layer
+layouts of the 50p block and of the 60p derivative carry it in every layer.
 
 The scheduler starts a block at the end of the core cycle in which its start
 condition is true (the start cycle), and that condition reads ENABLE. ENABLE
@@ -1408,13 +1419,13 @@ Metal revision 1 of the 60p derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative takes the same patch at 21 lanes on 60p-route-02, the layout of
-release 1.3, and reads ID 0x56510115. ``make <target> VARIANT=60p REVISION=1``
-builds it under ``build/60p/r1/``, with its own design description
-(``design_60p_r1.json``), sign-off configuration (the derivative's limits and a
-frozen table from 60p-route-02's DEF) and clock reference, and its sign-off
-adds the same steps as the 50p revision's. ``make final VARIANT=60p`` still
-gives 60p-route-02's DEF, since the revision stage checks that sum before it
-starts.
+release 1.3, and reads ID 0x56510115. At commit 0b8e1b2, ``make <target>
+VARIANT=60p REVISION=1`` builds it under ``build/60p/r1/``, with its own design
+description (``design_60p_r1.json``), sign-off configuration (the derivative's
+limits and a frozen table from 60p-route-02's DEF) and clock reference, and its
+sign-off adds the same steps as the 50p revision's. At that commit ``make final
+VARIANT=60p`` gives 60p-route-02's DEF, which the revision stage checks before
+it starts.
 
 The derivative's layout differs where it matters. The write word's decode of
 CTRL is the AND3 ``_045256_``, NOT ``start_block`` is the OR5 ``_098390_``,

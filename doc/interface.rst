@@ -381,9 +381,11 @@ duplicated.
   full.
 - ``win_tready`` is high when the window input register can take a beat and
   the strip being filled has a free slot. Its exact timing is free.
-- ``cur_tready`` is low while the current-block input register is full, and
-  while the next beat is the first of a block whose block-buffer slot is not
-  yet free.
+- Outside the stopped and reset states (sections Frame control and Resets),
+  ``cur_tready`` is high in a cycle in which the current-block input register
+  is empty or writes its beat to the block buffer, and the next beat is not the
+  first of a block whose block-buffer slot is still in use. It is low in every
+  other cycle.
 
 Slot release
 ~~~~~~~~~~~~
@@ -619,8 +621,10 @@ Fields
      - 31:0
      - FRAME_CYCLES
      - RO
-     - core cycles from the frame's latch cycle to the cycle in which its last
-       record is produced
+     - the number of core cycles from the frame's latch cycle up to the cycle
+       in which its last record is produced, that cycle not counted. With no
+       record waiting, the last record is first valid on ``rec_`` in the cycle
+       after it is produced.
    * - ID
      - 31:16
      - ID
@@ -660,7 +664,8 @@ Access rules
   AR handshake.
 - Byte strobes apply to every writable bit, including the W1C bits and START. A
   bit whose byte has its strobe low is left unchanged. A write with no strobe
-  set changes nothing and answers OKAY.
+  set changes nothing. It answers OKAY at a writable address and SLVERR at a
+  read-only or unmapped one.
 - A write to a RW register, to COMMAND or to STATUS answers OKAY. A write to
   FRAME_SCORE, FRAME_COUNT, FRAME_CYCLES or ID changes nothing and answers
   SLVERR. A write to STATUS ignores RUNNING and the reserved bits.
@@ -741,10 +746,10 @@ cycle L of the block in flight (only the former when no block is in flight).
 From the second core edge after X, no handshake completes on ``win_`` or
 ``cur_`` until ENABLE is set again.
 
-A block whose searches would start in the control cycle that ends at the edge
-where the clear takes effect does not start. It is not in flight, so it starts
-once ENABLE is set again, and the frame's records are those of a run without
-the clear.
+A block whose first search cycle would begin at the edge where the clear takes
+effect, or at the core edge before it, does not start. It is not in flight, so
+it starts once ENABLE is set again, and the frame's records are those of a run
+without the clear.
 
 Latch point
 ~~~~~~~~~~~
@@ -764,9 +769,11 @@ Frame end
 ~~~~~~~~~
 
 When a frame's last record is produced, the core publishes FRAME_SCORE,
-increments FRAME_COUNT, sets FRAME_CYCLES and sets STATUS.FRAME_DONE. The three
-registers show the frame's values no later than FRAME_DONE is set. This can
-happen before the last record has left ``rec_`` when ``rec_tready`` is low.
+increments FRAME_COUNT, sets FRAME_CYCLES and sets STATUS.FRAME_DONE.
+STATUS.FRAME_DONE is set at the first control edge after the cycle in which the
+frame's last record is produced. The three registers show the frame's values no
+later than FRAME_DONE is set. This can happen before the last record has left
+``rec_`` when ``rec_tready`` is low.
 
 
 Framing checks

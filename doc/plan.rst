@@ -454,49 +454,73 @@ tile record follows its block record, with no other record between them.
 Pipeline and latency
 --------------------
 
-A window row read in cycle t passes these registers, and the last row of a
-block's encoded search (t = L) gives its record in cycle L+12.
+A window row read in cycle t passes these registers. The last row of a block's
+encoded search (t = L) gives its block record on ``rec_`` in cycle L+13 at 17
+lanes and in cycle L+14 at 18 to 24 lanes, where the lanes' column and tap
+select takes one stage more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 14 72
 
-   * - Cycle
+   * - 17 lanes
+     - 18 to 24 lanes
      - Register or event
    * - L
+     - L
      - last window-row read of the encoded search (address and ``ce_in``)
    * - L+1
+     - L+1
      - SRAM read data
    * - L+2
+     - L+2
      - read register beside each bank
    * - L+3
+     - L+3
      - aligner output, left strip first
    * - L+4
+     - L+4
      - copy of the window row per lane group
+   * -
+     - L+5
+     - column and tap select of the pass in each lane
    * - L+5
+     - L+6
      - sixteen absolute differences per lane
    * - L+6
+     - L+7
      - 16-input adder tree
    * - L+7
+     - L+8
      - accumulator, final SAD of each lane
    * - L+8
+     - L+9
      - minimum over the lanes, first stage
    * - L+9
+     - L+10
      - minimum, second stage, merged with the running minimum: Se, (ex, ey)
    * - L+10
-     - coherence index h
+     - L+11
+     - distances of (ex, ey) to the source vector and to the neighbours
    * - L+11
-     - 16-to-1 select of E_h among the candidates
+     - L+12
+     - coherence index h
    * - L+12
-     - record register, block record valid on ``rec_``
+     - L+13
+     - block record register, with the 16-to-1 select of E_h among the
+       candidates
+   * - L+13
+     - L+14
+     - record output register, block record valid on ``rec_``
 
 The specification's limit is 16 cycles from L to the first cycle in which the
-block record is valid on ``rec_``, so the plan keeps four cycles in reserve.
-The figure holds when ``rec_tready`` is high and no earlier record is still
-waiting in the queue. The testbench prints the worst value of the sustained run
-as ``FIGURE record_latency_cycles`` and finds L from the ports through the
-slot-release rule of ``cur_tready`` (Dravite-VQE interface, section Flow
-control).
+block record is valid on ``rec_``, so three cycles are left in reserve at 17
+lanes and two at 18 to 24 lanes. The figure holds when ``rec_tready`` is high
+and no earlier record is still waiting in the queue. The testbench prints the
+worst value of the sustained run as ``FIGURE record_latency_cycles`` (13 at 17
+lanes and 14 at each of 18 to 24 lanes on the RTL) and finds L from the ports
+through the slot-release rule of ``cur_tready`` (Dravite-VQE interface, section
+Flow control).
 
 The scoring units (structural error, weighting, pooling) work inside one clock
 enable window per block. It opens in the cycle before the block's first source

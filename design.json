@@ -39,8 +39,8 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=stalls +seed=1", "+test=stalls +seed=2",
-                 "+test=small", "+test=core_reset", "+test=ctrl_reset", "+test=axil",
-                 "+test=midwrite", "+test=errors"]
+                 "+test=small", "+test=core_reset", "+test=ctrl_reset", "+test=ctrl_replay",
+                 "+test=axil", "+test=midwrite", "+test=errors"]
   },
   "spec": "doc/plan.rst",
   "model": "model/vqe_model.py",

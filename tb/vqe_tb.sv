@@ -370,6 +370,7 @@ module vqe_tb;
       "small":      test_small();
       "core_reset": test_core_reset();
       "ctrl_reset": test_ctrl_reset();
+      "ctrl_replay": test_ctrl_replay();
       "axil":       test_axil();
       "midwrite":   test_midwrite();
       "errors":     test_errors();

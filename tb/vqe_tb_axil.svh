@@ -369,6 +369,20 @@
     end
   endtask
 
+  // A control reset alone keeps FRAME_SIZE and the tables. The write to
+  // COHERENCE_WEIGHTS0 that the control reset run leaves without its response has
+  // committed by then, so that word is given apart.
+  task automatic expect_kept_configuration(int frame, logic [31:0] coherence_word0, string what);
+    axil_expect(FRAME_SIZE, cfg_word(frame, 0), '1, what);
+    axil_expect(COHERENCE_WEIGHTS0, coherence_word0, '1, what);
+    for (int k = 1; k < 4; k++) begin
+      axil_expect(COHERENCE_WEIGHTS0 + 12'(4 * k), cfg_word(frame, 1 + k), '1, what);
+    end
+    for (int k = 0; k < 4; k++) begin
+      axil_expect(MASKING_WEIGHTS0 + 12'(4 * k), cfg_word(frame, 5 + k), '1, what);
+    end
+  endtask
+
   function automatic logic [31:0] reset_table_word(bit masking, int word);
     logic [31:0] value;
     for (int b = 0; b < 4; b++) begin

@@ -707,7 +707,9 @@
     if (ctrl_reset_handshakes != 0) begin
       fail($sformatf("%0d AXI4-Lite handshakes during the control reset", ctrl_reset_handshakes));
     end
-    expect_reset_registers("register after the control reset");
+    axil_expect(CTRL, 32'h0, '1, "CTRL after the control reset");
+    axil_expect(COMMAND, 32'h0, '1, "COMMAND after the control reset");
+    expect_kept_configuration(1, 32'hA5A5_5A5A, "frame configuration over the control reset");
     axil_expect(STATUS, 32'h0, '1, "STATUS after the control reset");
     if (irq) fail("irq high after the control reset");
 
@@ -737,6 +739,97 @@
     check_frame_end(1, 1'b0);
     axil_expect(STATUS, FRAME_DONE, FRAME_DONE, "FRAME_DONE after the frame");
     if (irq) fail("irq high with FRAME_IRQ_EN back at its reset value");
+  endtask
+
+  // CONTROL RESET WITH A WRITE REPLAYED
+  // The next frame's size and tables are written once the current frame has latched,
+  // and a CTRL write that sets ENABLE is then dropped by a control reset before its
+  // response is taken. The master starts it again in the first cycle after the reset,
+  // before software writes the configuration again, so the next frame must latch what
+  // was written before the reset (Dravite-VQE interface, section Control reset alone).
+  task automatic test_ctrl_replay();
+    localparam logic [31:0] control = ENABLE | FRAME_IRQ_EN;
+    logic [1:0] response;
+    longint handshake_edge;
+    longint release_edge;
+    longint reset_cycle;
+    bit aw_taken;
+    bit w_taken;
+    int waited;
+    load_case("midwrite");
+    watchdog_cycles = longint'(cur_base[case_frames]) * 150 + 40000;
+    position_streams(0);
+    program_frame(0);
+    start_core(control);
+    release_frame(0);
+    wait_records(rec_base[0] + 1, "first record of frame 0");
+    program_frame(1);
+    release_frame(1);
+
+    // Write left without its response
+    // Two blocks of frame 0 are still to be searched, so frame 1 latches at least two
+    // searches after the reset.
+    while (block_records - block_origin < frame_blocks[0] - 2) @(posedge core_clk);
+    @(posedge ctrl_clk);
+    settle();
+    axil_awaddr = CTRL;
+    axil_awvalid = 1'b1;
+    axil_wdata = control;
+    axil_wstrb = 4'hF;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b0;
+    aw_taken = 1'b0;
+    w_taken = 1'b0;
+    waited = 0;
+    while (!aw_taken && !w_taken && waited < AXIL_TIMEOUT) begin
+      @(posedge ctrl_clk);
+      waited++;
+      aw_taken = axil_awvalid && axil_awready;
+      w_taken = axil_wvalid && axil_wready;
+    end
+    handshake_edge = ctrl_cycle;
+    settle();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    if (!aw_taken || !w_taken) begin
+      fail($sformatf("CTRL write before the control reset: AW taken %b, W taken %b at one edge", aw_taken, w_taken));
+    end
+
+    // Reset from the next edge on
+    // The pin is sampled low at the three edges after the handshake and high from
+    // edge m, so the first cycle after the reset ends at edge m + 2.
+    ctrl_rst_n = 1'b0;
+    reset_cycle = cycle;
+    repeat (3) @(posedge ctrl_clk);
+    settle();
+    ctrl_rst_n = 1'b1;
+    @(posedge ctrl_clk);
+    release_edge = ctrl_cycle;
+    $display("CTRL write taken at control edge %0d with bready low, control reset sampled from edge %0d, m = %0d",
+             handshake_edge, handshake_edge + 1, release_edge);
+
+    // Replay in the first cycle after the reset
+    axil_write_timed(CTRL, control, 4'hF, 0, 0, 0, response);
+    expect_response(response, OKAY, "CTRL write started again after the control reset");
+    if (axil_edge_aw != release_edge + 2 || axil_edge_w != release_edge + 2) begin
+      fail($sformatf("CTRL write started again: AW at edge %0d, W at edge %0d, expected m + 2 = %0d",
+                     axil_edge_aw, axil_edge_w, release_edge + 2));
+    end
+    if (ctrl_reset_handshakes != 0) begin
+      fail($sformatf("%0d AXI4-Lite handshakes during the control reset", ctrl_reset_handshakes));
+    end
+    axil_expect(CTRL, control, '1, "CTRL after the write started again");
+    expect_frame_registers(1, "frame configuration over the control reset");
+
+    // Both frames whole
+    wait_records(rec_base[1], "records of frame 0");
+    check_frame_end(0, 1'b1);
+    wait_records(rec_base[1] + 1, "first record of frame 1");
+    $display("first record of frame 1 at cycle %0d, %0d core cycles after the control reset", cycle,
+             cycle - reset_cycle);
+    program_frame(1);
+    wait_records(rec_base[2], "records of frame 1");
+    check_frame_end(1, 1'b1);
   endtask
 
   // AXI4-LITE

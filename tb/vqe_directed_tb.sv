@@ -314,7 +314,7 @@ module vqe_directed_tb;
 
   // Records of the current enable trial, as {tlast, tuser, tdata}
   logic [65:0] trial_records [$];
-  bit trial_frame_end = 1'b0;
+  int trial_frame_ends = 0;
 
   always @(posedge core_clk) begin
     if (rec_tvalid && !record_shown && !rec_tuser[0] && block_records < RECORD_DEPTH) begin
@@ -325,7 +325,7 @@ module vqe_directed_tb;
       if (!rec_tuser[0]) block_records <= block_records + 1;
       if (rec_tlast) tlast_records <= tlast_records + 1;
       trial_records.push_back({rec_tlast, rec_tuser[0], rec_tdata});
-      if (rec_tlast) trial_frame_end = 1'b1;
+      if (rec_tlast) trial_frame_ends++;
     end
   end
 
@@ -480,7 +480,7 @@ module vqe_directed_tb;
     last_search_edges.delete();
     handshake_edges.delete();
     trial_records.delete();
-    trial_frame_end = 1'b0;
+    trial_frame_ends = 0;
   endfunction
 
   // One trial: a core reset, ENABLE and START, the streams released phase core cycles
@@ -599,9 +599,9 @@ module vqe_directed_tb;
   endfunction
 
   // RESUME AFTER THE CLEAR
-  // With +resume, ENABLE is set again after the quiet period of a trial and the frame
-  // runs to its end. Every record of the trial, before and after the clear, must equal
-  // the calibration run's record at the same place, FRAME_COUNT must count the frame
+  // With +resume, ENABLE is set again after the quiet period of a trial and its frames
+  // run to their end. Every record of the trial, before and after the clear, must equal
+  // the calibration run's record at the same place, FRAME_COUNT must count each frame
   // once and no framing error may be set.
   localparam longint RESUME_TIMEOUT = 20000;
   logic [65:0] calibrated_records [$];
@@ -609,14 +609,15 @@ module vqe_directed_tb;
   task automatic frame_to_end(output bit ended);
     longint deadline;
     deadline = cycle + RESUME_TIMEOUT;
-    while (!trial_frame_end && cycle < deadline) @(posedge core_clk);
-    ended = trial_frame_end;
+    while (trial_frame_ends < frame_total && cycle < deadline) @(posedge core_clk);
+    ended = trial_frame_ends >= frame_total;
     repeat (8) to_ctrl_edge();
   endtask
 
   // The first difference from the calibration run, or an empty string. Error causes
   // found are cleared, because they are sticky and the next trial would see them.
-  task automatic check_frame(input logic [31:0] count_before, input bit ended, output string difference);
+  task automatic check_frame(input logic [31:0] count_before, input int frames_after, input bit ended,
+                             output string difference);
     logic [31:0] count;
     logic [31:0] status;
     int shorter;
@@ -636,9 +637,10 @@ module vqe_directed_tb;
                              calibrated_records.size(), (difference == "") ? "" : {", ", difference});
     end
     if (!ended) begin
-      difference = {"the frame did not end", (difference == "") ? "" : {", ", difference}};
+      difference = {$sformatf("%0d of %0d frames ended", trial_frame_ends, frame_total),
+                    (difference == "") ? "" : {", ", difference}};
     end
-    if (difference == "" && count != count_before + 1) begin
+    if (difference == "" && count != count_before + frames_after) begin
       difference = $sformatf("FRAME_COUNT went from %0d to %0d", count_before, count);
     end
     if ((status & ERROR_CAUSES) != 0) begin
@@ -649,17 +651,19 @@ module vqe_directed_tb;
 
   task automatic resume_trial(input bit plant, output string difference);
     logic [31:0] count;
+    int frames_after;
     bit ended;
     // The quiet period ends on a bare core edge. A request raised in the time step
     // of a control edge races the design's sampling there, so step past one first.
     to_ctrl_edge();
     axil_read(FRAME_COUNT, count);
+    frames_after = frame_total - trial_frame_ends;
     axil_write(CTRL, ENABLE);
 `ifdef VQE_PLANT_RESUME
     if (plant) resume_plant_armed = 1'b1;
 `endif
     frame_to_end(ended);
-    check_frame(count, ended, difference);
+    check_frame(count, frames_after, ended, difference);
   endtask
 
   task automatic test_enable_edge(int lanes);
@@ -691,10 +695,10 @@ module vqe_directed_tb;
     resume = $test$plusargs("resume");
     resumed_equal = 0;
     mismatches = 0;
-    if (resume && clear_by_reset) begin
-      fail("+resume needs +clear=write, since a control reset also clears the frame size");
-      resume = 1'b0;
-    end
+
+    // A control reset alone keeps FRAME_SIZE, so after a resume by reset a second
+    // frame follows, and it latches after the reset.
+    if (resume && clear_by_reset) frame_total = 2;
 
     for (int phase = 0; phase < 2; phase++) begin
       longint starts [$];
@@ -728,7 +732,7 @@ module vqe_directed_tb;
       $display("phase %0d: start cycles end at edges %s from START's response, %0d on control edges, %0d between; write latency %0d core edges",
                phase, edges_text(starts, trial_reference), parity[0], parity[1], latency);
 
-      // Calibration frame to its end
+      // Calibration frames to their end
       // At 24 lanes the frame can end before the calibration run's write, so FRAME_COUNT
       // is held to the 0 of the trial's core reset instead of a value read now.
       if (resume) begin
@@ -736,9 +740,9 @@ module vqe_directed_tb;
         string difference;
         frame_to_end(ended);
         calibrated_records = trial_records;
-        check_frame(32'd0, ended, difference);
+        check_frame(32'd0, frame_total, ended, difference);
         if (difference != "") fail($sformatf("phase %0d: calibration frame: %s", phase, difference));
-        $display("phase %0d: calibration frame of %0d records", phase, calibrated_records.size());
+        $display("phase %0d: calibration run of %0d frames, %0d records", phase, frame_total, calibrated_records.size());
       end
 
       // Every control edge from 4 before block 1's start edge to 4 after block

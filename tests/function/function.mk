@@ -30,8 +30,9 @@ directed_run = $(call simulate,+define+VQE_LANES=$(2) -I tb $(FUNCTION_DESIGN) t
 # Every control edge over two block periods is made the edge at which ENABLE clears,
 # in two stream phases. A block that starts, or a handshake that completes, after the
 # clear takes effect is a miss of Dravite-VQE interface, section Enable. With +resume
-# among the extra arguments, each trial of a write sweep then sets ENABLE again and
-# must end its frame with the records of the calibration run.
+# among the extra arguments, each trial then sets ENABLE again and must end its frames
+# with the records of the calibration run. A reset sweep runs two frames a trial, so
+# the second one latches the frame size that the control reset kept.
 # $(call enable_edge_run,LANES,write|reset,EXTRA DEFINES AND PLUSARGS,LOG NAME)
 define enable_edge_run
 	@$(call directed_run,$(4),$(1),+test=enable_edge +clear=$(2) $(3)); \
@@ -105,10 +106,10 @@ function-points-runs:
 	$(call enable_edge_run,18,write,+resume,enable_edge_lanes18)
 	$(call enable_edge_run,24,write,+resume,enable_edge_lanes24)
 	$(call enable_edge_run,21,write,+resume,enable_edge_lanes21)
-	$(call enable_edge_run,17,reset,,enable_reset_lanes17)
-	$(call enable_edge_run,18,reset,,enable_reset_lanes18)
-	$(call enable_edge_run,24,reset,,enable_reset_lanes24)
-	$(call enable_edge_run,21,reset,,enable_reset_lanes21)
+	$(call enable_edge_run,17,reset,+resume,enable_reset_lanes17)
+	$(call enable_edge_run,18,reset,+resume,enable_reset_lanes18)
+	$(call enable_edge_run,24,reset,+resume,enable_reset_lanes24)
+	$(call enable_edge_run,21,reset,+resume,enable_reset_lanes21)
 	$(call running_run,17,,running_lanes17)
 	$(call running_run,18,,running_lanes18)
 	$(call running_run,24,,running_lanes24)

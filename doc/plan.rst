@@ -1662,6 +1662,10 @@ model. Its runs are named by their plusargs.
    * - ``test=ctrl_reset``
      - control reset in mid-traffic, with an access in the first cycle after
        the reset
+   * - ``test=ctrl_replay``
+     - a CTRL write dropped by a control reset and started again in the first
+       cycle after it, with the next frame latching the size and tables
+       written before the reset
    * - ``test=axil``
      - every register, strobes, responses, collisions and AW and W order
    * - ``test=midwrite``
@@ -1676,7 +1680,7 @@ a scan shift simulation covers every chain.
 The SRAM models drive the inverse of the last word read after an edge with
 ``ce_in`` low, so a unit that took read data in the wrong cycle would take a
 wrong word. The SRAM clock gates remove those edges, so a separate SRAM read
-check runs the same ten runs on the RTL with an assertion at every place where
+check runs the same eleven runs on the RTL with an assertion at every place where
 read data is taken: the macro's previous edge must be an enabled read in the
 cycle before. It counts the takes of each macro and fails when a macro that the
 run uses shows none.

@@ -45,8 +45,8 @@ sim-lanes21:
 	$(call bench_runs,$(SRAM_DIR)/lanes21,LANES=21,+define+VQE_LANES=21,rtl,,)
 
 # READ CHECK ON THE DESIGN
-# The ten runs at the built lane count with the checker compiled in. Each checker
-# must also have taken read data somewhere in the ten runs, so that a checker whose
+# The eleven runs at the built lane count with the checker compiled in. Each checker
+# must also have taken read data somewhere in the eleven runs, so that a checker whose
 # take condition never fires cannot pass.
 SRAM_CHECK_DIR := $(SRAM_DIR)/read_check
 

@@ -94,3 +94,11 @@ mr1-60p-function-01,2026-12-23,7f8907e,make function-points VARIANT=60p REVISION
 mr1-60p-signoff-01,2026-12-23,7f8907e,signoff run signoff/dravite_vqe_60p_r1.toml --record on mr1-60p-layout-03 (SIGNOFF PASS; 29 passed; 46 min),27.6,0.0,3.2,,0,14063,68309
 mr1-60p-signoff-02,2026-12-23,0b8e1b2,make signoff VARIANT=60p REVISION=1 SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 30 passed; 0 of 20 steps failed; base DEF 8f4df52c... and revision DEF 3769b50c... as recorded; 100 min on a shared machine),27.6,0.0,3.2,,0,14063,68309
 mr1-60p-handoff-01,2026-12-23,0b8e1b2,make handoff handoff-readback VARIANT=60p REVISION=1 and both check tests and make handoff-compare against 60p-handoff-01 from a clean checkout (all PASS; LEF 0 differences; ctrl_clk 370 sinks; 63 min),,,,,,,
+route-17,2026-12-23,eb66c89,make final (release 1.6 layout of the 50p block; DEF 60c8a03b...43e0830a; ECO stage clean),30.6,0.0,2.9,1 (0 short of tracks),0,12541,84167
+60p-route-03,2026-12-23,eb66c89,make final VARIANT=60p (release 1.6 layout of the derivative; DEF c4decd2e...3302e3bd9; ECO stage clean),38.4,0.0,4.3,1 (0 short of tracks),0,14255,95370
+signoff-18,2026-12-23,553055e,signoff run on route-17 before the testbench change (SIGNOFF FAIL: bench coverage mutants gatesim on the old ctrl_reset expectation and record against route-16's rows; every layout and timing check passed),30.6,0.0,0.95,,0,12413,60448
+60p-signoff-04,2026-12-23,553055e,signoff run on 60p-route-03 before the testbench change (SIGNOFF FAIL: bench coverage mutants gatesim on the old ctrl_reset expectation; every layout and timing check passed),38.4,0.0,2.9,,0,14127,68363
+signoff-19,2026-12-24,194379a,signoff run --record on route-17 (SIGNOFF PASS; 28 passed),30.6,0.0,0.95,1 (0 short of tracks),0,12413,60448
+60p-signoff-05,2026-12-24,194379a,signoff run --record on 60p-route-03 (SIGNOFF PASS; 28 passed),38.4,0.0,2.9,1 (0 short of tracks),0,14127,68363
+handoff-08,2026-12-23,553055e,make handoff handoff-readback and both check tests on route-17 (all PASS; read-back -2.3 to +1.5 ps at SS; LEF 0 differences against route-16's),30.6,0.0,0.95,,,,
+60p-handoff-02,2026-12-23,553055e,make handoff handoff-readback VARIANT=60p and both check tests on 60p-route-03 (all PASS; read-back -2.3 to +1.4 ps at SS; LEF 0 differences against route-16's),38.4,0.0,2.9,,,,

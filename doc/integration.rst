@@ -1,21 +1,21 @@
 Dravite-VQE integration notes
 =============================
 
-Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 84,400 placed
+Dravite-VQE is one flat ASAP7 block, ``dravite_vqe``, with 84,167 placed
 standard cells (2,466 of them spare cells) and seven single-port SRAMs on a die
 of 249.75 x 167.94 um (core 245.43 x 163.62 um). The chip carries four copies,
 one per channel. These notes give the chip team what it needs to place, supply,
 clock and time the block. The ports and registers themselves are specified in
 Dravite-VQE interface.
 
-The figures below come from the routed layout of run route-16 (release 1.2.1),
-its sign-off run signoff-17 with the fixed clock reference (SIGNOFF PASS), its
-hand-off run handoff-07 and the project's reports on the same layout. Figures
+The figures below come from the routed layout of run route-17 (release 1.6),
+its sign-off run signoff-19 with the fixed clock reference (SIGNOFF PASS), its
+hand-off run handoff-08 and the project's reports on the same layout. Figures
 that ``make handoff`` computes from that layout are marked "hand-off views of
-route-16". A few figures were not measured again on route-16, and their
-sentences name the older run of release 1.1 that they come from (route-14, its
-sign-off run signoff-11 or its hand-off run handoff-03). Release 1.0 was
-route-12 with signoff-06.
+route-17". A few figures were not measured again on route-17. Their sentences
+say so and name the older run that they come from: route-16 of release 1.2.1
+(hand-off run handoff-07), route-14 of release 1.1 (hand-off run handoff-03) or
+route-12 of release 1.0 (hand-off run handoff-01).
 
 
 Views
@@ -77,9 +77,9 @@ Pins
 All 610 signal pins lie on the edges that the requirements give them. Positions
 are pin centres along the edge, in um from the die's lower-left corner (y on
 the west and east edges, x on the south edge), from the hand-off views of
-route-16. The abstract is identical to release 1.1's (run record handoff-07),
-and every signal pin lies within 1 nm of its release 1.0 position, on the same
-layer (pins check on route-16).
+route-17. Every signal pin lies within 1 nm of its release 1.0 position, on the
+same layer (pins check on route-17). The abstract of route-17 was not compared
+shape for shape with that of an earlier release.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ and the ``ctrl_clk`` tree is balanced to the ``core_clk`` tree.
 Insertion delay is the late arrival of the rising edge at a register or SRAM
 clock pin, counted from the block's clock pin. Skew is the spread of that
 arrival over all sinks of the clock. The figures are from the hand-off views of
-route-16, with ageing at SS only.
+route-17, with ageing at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -213,61 +213,61 @@ route-16, with ageing at SS only.
    * - SS aged
      - ``core_clk``
      - 14,472
-     - 216.5
-     - 251.8
-     - 265.2
-     - 48.7
+     - 219.0
+     - 264.0
+     - 281.5
+     - 62.5
    * - SS aged
      - ``ctrl_clk``
-     - 369
-     - 263.3
-     - 267.8
-     - 270.4
-     - 7.1
+     - 370
+     - 261.8
+     - 264.9
+     - 266.4
+     - 4.6
    * - TT
      - ``core_clk``
      - 14,472
-     - 161.9
-     - 186.5
+     - 162.5
+     - 195.8
+     - 212.5
+     - 50.0
+   * - TT
+     - ``ctrl_clk``
+     - 370
+     - 195.1
+     - 196.9
      - 197.9
-     - 36.1
-   * - TT
-     - ``ctrl_clk``
-     - 369
-     - 196.4
-     - 199.2
-     - 201.4
-     - 5.0
+     - 2.8
    * - FF
      - ``core_clk``
      - 14,472
-     - 136.0
-     - 155.5
-     - 167.9
-     - 32.0
+     - 135.6
+     - 163.4
+     - 180.0
+     - 44.4
    * - FF
      - ``ctrl_clk``
-     - 369
-     - 164.2
-     - 166.4
-     - 168.5
-     - 4.3
+     - 370
+     - 162.5
+     - 164.0
+     - 164.9
+     - 2.5
 
 The ``core_clk`` sinks include the seven SRAM clock pins. Each SRAM is clocked
 through its own clock gate, placed beside the macro's clock pin and opened only
 at the edges where the macro is accessed. The gate hangs from the ungated
 ``core_clk`` tree, fed from a copy of the buffer two levels above the nearest
-register leaf. The feed to bank S0's gate is longer than 100 um and has a
-repeater halfway along it, which the tree step adds to any such feed. At SS with
-ageing the SRAM pins arrive at 216.6 to 262.6 ps (clock report on route-16). The
-block buffer's pin is the earliest sink of the block, and bank S0's pin is the
-latest SRAM pin. The ``ctrl_clk`` registers arrive on average 16.0 ps after the
-``core_clk`` sinks at SS (12.7 ps at TT, 10.9 ps at FF).
+register leaf. The tree step adds a repeater halfway along any such feed longer
+than 100 um, and route-17 has no feed that long. At SS with ageing the SRAM
+pins arrive at 219.1 to 264.6 ps (clock report on route-17). The block buffer's
+pin is the earliest sink of the block, and bank S0's pin is the latest SRAM pin.
+The ``ctrl_clk`` registers arrive on average 0.9 ps after the ``core_clk`` sinks
+at SS (1.1 ps at TT, 0.6 ps at FF).
 
-Over both clocks together the clock report on route-16 read 53.9 ps of skew and
-270.4 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.7% of the
-trunk on M6 and M7 and at least 99.5% on the way to each of the 35 gates. Over
-the registers alone sign-off read 22.5 ps of skew (signoff-17). For balancing the
+Over both clocks together the clock report on route-17 read 62.5 ps of skew and
+281.6 ps of insertion at SS with ageing (limits 80 and 350 ps), with 99.7% of the
+trunk on M6 and M7 and at least 99.1% on the way to each of the 35 gates. Over
+the registers alone sign-off read 27.5 ps of skew (signoff-19). For balancing the
 four engines, the chip's tree should balance the two clock pins of each engine
 to each other, within the offset above, and take one insertion delay for the
 engine at each corner from the timing models. It should not balance each pin to
@@ -324,7 +324,7 @@ nearest the mean instead, since no routed layout exists yet. The hand-off
 checks that the committed file is that of the layout it hands off, and stops
 otherwise.
 
-.. list-table:: Fixed clock reference of route-16, mean over the registers
+.. list-table:: Fixed clock reference of route-17, mean over the registers
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -334,20 +334,20 @@ otherwise.
      - ``ctrl_clk`` early (ps)
      - ``ctrl_clk`` late (ps)
    * - SS aged
-     - 210.394
-     - 251.884
-     - 226.461
-     - 267.836
+     - 221.334
+     - 264.078
+     - 223.933
+     - 264.952
    * - TT
-     - 161.964
-     - 186.614
-     - 175.417
-     - 199.251
+     - 170.536
+     - 195.903
+     - 173.263
+     - 196.876
    * - FF
-     - 135.553
-     - 155.517
-     - 146.976
-     - 166.446
+     - 142.878
+     - 163.452
+     - 144.807
+     - 164.058
 
 ``make handoff`` times the SDC of each mode at SS, TT and FF
 in plain OpenSTA, against the mode SDC read as sign-off reads it on the same
@@ -396,7 +396,7 @@ Scan
 Scan has 16 chains and shifts at 100 MHz on both clocks. Chains 0 to 14 hold
 the ``core_clk`` flops and chain 15 the ``ctrl_clk`` flops, so no chain mixes the
 domains. The reset synchronizers and the SRAMs are not on the chains. The
-figures are from the hand-off views of route-16.
+figures are from the hand-off views of route-17.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +416,8 @@ figures are from the hand-off views of route-16.
      - no
    * - 15
      - ``ctrl_clk``
-     - 367
-     - yes
+     - 368
+     - no
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops give only
 QN, so a chain inverts where it has an odd count of inverting stages, as the
@@ -474,12 +474,12 @@ to 165.789 um. The chip's grid connects there.
      - y = 10.76 + 10.8 k
      - obstructions, x = 2.592 to 245.960 or 247.590
 
-The grid of route-16 is that of route-14, unchanged since route-11. The chip's
+The grid of route-17 is that of route-16, unchanged since route-11. The chip's
 M9 straps must land on the block's M9 pins, at the same 10.8 um pitch and offsets
 for each net, so that every strap of the block is fed from above. The block's own M8 straps stand as obstructions in the abstract, and the
 chip routes no M8 across them.
 
-.. list-table:: Power at TT, the project's idle-power report on route-16
+.. list-table:: Power at TT, the project's idle-power report on route-17
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -488,21 +488,21 @@ chip routes no M8 across them.
      - SRAMs (mW)
      - Whole block (mW)
    * - sustained (``test=workload``)
-     - 50.005
+     - 49.705
      - 9.795
-     - 59.800
+     - 59.500
    * - idle (``test=idle``)
-     - 3.527
+     - 3.567
      - 0.903
-     - 4.430
+     - 4.470
 
-Idle power is 7.1% of sustained for the standard cells and 7.4% for the whole
+Idle power is 7.2% of sustained for the standard cells and 7.5% for the whole
 block (limit 15% for each), and the seven SRAMs draw 0.903 mW in idle (limit
-1.0 mW). The SRAMs take 16.4% of the whole block's power in sustained operation
-and 20.4% in idle. Each SRAM's clock is gated per access, so an SRAM draws power
+1.0 mW). The SRAMs take 16.5% of the whole block's power in sustained operation
+and 20.2% in idle. Each SRAM's clock is gated per access, so an SRAM draws power
 in proportion to how often it is accessed:
 
-.. list-table:: SRAM power at TT, idle-power report on route-16
+.. list-table:: SRAM power at TT, idle-power report on route-17
    :header-rows: 1
    :widths: 40 30 30
 
@@ -528,11 +528,11 @@ same power at every clocked edge whatever the macro's size, so every SRAM figure
 here is an estimate, as is every figure that includes one. In release 1.0 (route-12) the
 SRAM clocks ran free, and the same report read 21.630 mW sustained and
 15.708 mW idle for the SRAMs, of 71.600 and 19.200 mW for the whole block (30.2%
-and 81.8%). Sign-off's own power figure for the workload is 80.39 mW
-(signoff-17), with its own activity. It puts 30.88 mW of that in the SRAMs,
+and 81.8%). Sign-off's own power figure for the workload is 80.12 mW
+(signoff-19), with its own activity. It puts 30.88 mW of that in the SRAMs,
 because it adds the 3 mW of the requirements to each SRAM's own figure.
 
-Static drop is 0.82% on VDD and 0.73% on VSS (signoff-17), against 2%. Sign-off
+Static drop is 0.83% on VDD and 0.73% on VSS (signoff-19), against 2%. Sign-off
 takes it at 0.70 V with the supply fed at the M9 pins and its own power for every
 instance, which puts each SRAM at 3.1 to 6.0 mW, no SRAM below the 3 mW of the
 requirements. The block is flat, so its share of the chip's drop budget is this
@@ -596,13 +596,13 @@ Ageing is derated at SS only, as in the block's own sign-off. The model has no
 nets, so no net derate reaches it, and its setup and hold checks must not be
 derated again (no ``-cell_check`` derate on the instance). At SS the one cell
 derate also takes the wires inside each clock-to-output arc at 1.092, where the
-block's own timing takes them at 1.05, so outputs read up to 2.7 ps tighter
+block's own timing takes them at 1.05, so outputs read up to 2.3 ps tighter
 than flat timing.
 
 Read back so under a chip-side top at each corner, with the chip's registers at
-the fixed clock reference (section Port budgets), the models of route-16 timed
-every interface within 2.7 ps tighter and 1.5 ps looser than the flat netlist at
-the same corner (run record handoff-07):
+the fixed clock reference (section Port budgets), the models of route-17 timed
+every interface within 2.3 ps tighter and 1.5 ps looser than the flat netlist at
+the same corner (read-back of handoff-08):
 
 .. list-table:: Model less flat slack over the interfaces, negative where the model is tighter (ps)
    :header-rows: 1
@@ -614,15 +614,15 @@ the same corner (run record handoff-07):
      - Hold, tightest
      - Hold, loosest
    * - SS aged
-     - -2.7
-     - +0.3
-     - -0.2
+     - -2.3
+     - +0.7
+     - 0.0
      - +1.5
    * - TT
-     - -0.2
-     - +0.2
+     - -0.3
+     - +0.3
      - -0.1
-     - +1.3
+     - +1.5
    * - FF
      - -0.3
      - +0.2
@@ -631,12 +631,12 @@ the same corner (run record handoff-07):
 
 Without the derate on the instance the outputs read too much slack, by 36 to 49
 ps of setup and 16 to 22 ps of hold at SS on route-12 (run record handoff-01),
-and by 12.1 to 15.7 ps of setup and 9.9 to 13.6 ps of hold at FF on route-16
-(the read-back test of handoff-07). The maximum transition is 120 ps on data
+and by 13.3 to 16.4 ps of setup and 10.4 to 15.1 ps of hold at FF on route-17
+(the read-back test of handoff-08). The maximum transition is 120 ps on data
 nets and 60 ps on clock nets. The SRAMs' typical views are used at every
 corner, hence their wider derate.
 
-.. list-table:: Worst slack in ps, signoff-17
+.. list-table:: Worst slack in ps, signoff-19
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -645,21 +645,21 @@ corner, hence their wider derate.
      - TT
      - FF
    * - setup, ``func``
-     - +29.6
-     - +173.9
-     - +214.9
+     - +30.6
+     - +170.0
+     - +213.9
    * - hold, ``func``
-     - +3.0
-     - +5.4
-     - +1.4
+     - +3.74
+     - +4.84
+     - +0.95
    * - setup, ``shift``
-     - +875.7
-     - +886.6
-     - +893.1
+     - +868.8
+     - +882.0
+     - +889.8
    * - hold, ``shift``
-     - +3.0
-     - +5.4
-     - +1.4
+     - +3.74
+     - +4.84
+     - +0.95
 
 
 Throughput
@@ -754,9 +754,9 @@ plan, section ECO readiness). For the chip team that means three things.
 
 - The netlists hold clusters of 18 LVT spare cells, named ``spare_*``, spread
   over the block (137 clusters and 2,466 cells in the layout checks on
-  route-16). Their inputs are tied and their outputs open, they are on no scan
+  route-17). Their inputs are tied and their outputs open, they are on no scan
   chain and on no clock, and their leakage of 0.0026 mW at TT is in the block's
-  power figures (idle-power report on route-16). A chip-level lint may list
+  power figures (idle-power report on route-17). A chip-level lint may list
   their open outputs, and a chip-level equivalence check drops them as dead
   logic.
 - Bits 15:8 of ID are METAL_REVISION. The field reads 0 in every all-layer
@@ -831,9 +831,10 @@ per second (Dravite-VQE plan, section UHD 60p derivative). It takes the 50p
 block's slot unchanged: the die, the 610 signal pins with their layers and
 places, the M8 and M9 grid with its M9 supply pins, the clock and reset pins and
 the scan ports are those of sections Pins and Power, and its abstract is
-identical to the 50p block's shape for shape (``make handoff-compare``, run record
-60p-handoff-01). ``make handoff VARIANT=60p`` writes its views into
-``build/60p/handoff/`` with the file names and contents of section Views.
+identical to the 50p block's (the SHA256SUMS of 60p-handoff-02 and handoff-08
+give the same sum for ``dravite_vqe.lef``). ``make handoff VARIANT=60p`` writes
+its views into ``build/60p/handoff/`` with the file names and contents of section
+Views.
 
 The views keep the cell name ``dravite_vqe``, because the testbench and sign-off
 take the design by that name. A chip holds one build or the other in its four
@@ -844,8 +845,8 @@ library that must hold both builds needs one of them renamed, and this release
 renames none.
 
 These figures differ from the 50p block's. The derivative's come from its
-layout 60p-route-02, its release run 60p-signoff-03 and its hand-off
-60p-handoff-01, the 50p block's from route-16, signoff-17 and handoff-07:
+layout 60p-route-03, its sign-off run 60p-signoff-05 and its hand-off
+60p-handoff-02, the 50p block's from route-17, signoff-19 and handoff-08:
 
 .. list-table::
    :header-rows: 1
@@ -858,38 +859,45 @@ layout 60p-route-02, its release run 60p-signoff-03 and its hand-off
      - 18, 594, 14
      - 21, 498, 14
    * - standard cells placed, of them spare cells
-     - 84,400, 2,466
-     - 95,355, 2,466
+     - 84,167, 2,466
+     - 95,370, 2,466
    * - setup at SS aged, hold at FF (sign-off)
-     - +29.6 ps, +1.4 ps
-     - +37.4 ps, +3.1 ps
+     - +30.6 ps, +0.95 ps
+     - +38.4 ps, +2.87 ps
    * - mean late clock arrival at SS aged, ``core_clk`` / ``ctrl_clk``
-     - 251.8 / 267.8 ps
-     - 253.7 / 267.5 ps
+     - 264.0 / 264.9 ps
+     - 251.4 / 264.4 ps
    * - clock skew and insertion at SS aged (clock report)
-     - 53.9 ps, 270.4 ps
-     - 50.5 ps, 273.0 ps
+     - 62.5 ps, 281.6 ps
+     - 52.3 ps, 272.3 ps
    * - power on the workload at TT (sign-off)
-     - 80.39 mW
-     - 88.29 mW
+     - 80.12 mW
+     - 88.09 mW
    * - idle against sustained, standard cells / whole block (TT)
-     - 7.1% / 7.4%
-     - 6.4% / 6.8%
+     - 7.2% / 7.5%
+     - 6.5% / 6.9%
    * - static drop, VDD / VSS (sign-off)
-     - 0.82% / 0.73%
-     - 0.94% / 0.88%
+     - 0.83% / 0.73%
+     - 0.80% / 0.74%
    * - hold buffers
-     - 2,189
-     - 2,546
+     - 2,533
+     - 3,197
    * - ID
      - 0x56510012
      - 0x56510015
 
 Everything else in these notes holds for the derivative as written, with
-figures from its own runs where they are measured again: the port budgets count
+figures from its own runs where they are measured again. The port budgets count
 from its own clock reference (``constraints/clock_reference_60p.tcl``), and its
 scan chains hold other registers in another order, given in its own
-``dravite_vqe_scan_chains.txt``.
+``dravite_vqe_scan_chains.txt``. Chains 0 to 14 hold 1,094 scan flops each and
+chain 15 holds 368, and no chain inverts. Its clock tree differs in two places
+(clock report and hand-off netlist of 60p-route-03):
+
+- The feeds to the gates of the row-above buffer and of banks S0 and S1 are
+  longer than 100 um, so each has a repeater.
+- The tile buffer's clock pin is the earliest sink, at 220.0 ps at SS with
+  ageing, and bank S0's pin is the latest sink of the block, at 272.3 ps.
 
 Known limits
 ------------
@@ -911,36 +919,38 @@ Known limits
 - METAL_REVISION reads 0 on every all-layer release, so software cannot tell
   the next all-layer releases, which carry the ENABLE repair, from releases 1.2
   and 1.3 by ID.
-- Hold at FF has 1.4 ps to spare inside the block (signoff-17), on the path from
-  ``scan_in[12]`` into the shift input of ``u_weighting.candidate[13][9]``, the
-  first register of chain 12. Sign-off times it in the functional mode, because
-  the checks at the shift inputs stay active with ``scan_en`` low. The next
-  three ends are also scan inputs into the first register of their chains, at
-  1.7 to 3.3 ps. The tightest functional input is ``cur_tdata[48]`` into the
-  current-block input register, at 6.6 ps. Flat timing at the chip can read hold
-  a few ps worse than the block alone, so the chip should time the block flat at
-  FF with the netlist and SPEF.
+- Hold at FF has 0.95 ps to spare inside the block (signoff-19), on the path
+  from ``scan_in[8]`` into the shift input of
+  ``g_lane[17].u_lane.window_pixels[18]``, the first register of chain 8.
+  Sign-off times it in the functional mode, because the checks at the shift
+  inputs stay active with ``scan_en`` low. The next three ends are also scan
+  inputs into the first register of their chains, at 2.5 to 5.4 ps. The
+  tightest functional input is ``cur_tdata[11]`` into the current-block input
+  register, at 6.0 ps. Flat timing at the chip can read hold a few ps worse
+  than the block alone, so the chip should time the block flat at FF with the
+  netlist and SPEF.
 - The timing models and the clock reference are written from the router's
   own extraction. Sign-off extracts again with its own tool, and the two differ
   by a few ps on the worst paths. On the router's extraction the hand-off's SDC
-  check read 23.0 ps of setup slack at SS on route-16 (handoff-07), where
-  sign-off read 29.6 ps (signoff-17).
+  check read 25.1 ps of setup slack at SS on route-17 (handoff-08), where
+  sign-off read 30.6 ps (signoff-19).
 - The timing models' delay arcs carry no derate, and the chip must derate the
   block's instance (section Timing corners and derates).
 - The netlist of route-14 held 13,142 gates with two inputs on one net, made so
-  by synthesis for area (an AO32x1 wired as an AO22, for example), and this was
-  not counted again on route-16. The models, sign-off and flat timing take such
-  inputs as switching one at a time. Taken as switching together, such a gate
-  falls faster (10 ps on the ``rec_tready`` hold path at SS), and route-14 still
-  met hold with at least 8.6 ps at FF on every endpoint that this changes (run
-  record handoff-03). A chip timer that models inputs switching together should
-  time the block flat.
+  by synthesis for area (an AO32x1 wired as an AO22, for example). They were
+  not counted again on route-16 or route-17. The models, sign-off and flat
+  timing take such inputs as switching one at a time. Taken as switching
+  together, such a gate falls faster (10 ps on the ``rec_tready`` hold path at
+  SS), and route-14 still met hold with at least 8.6 ps at FF on every endpoint
+  that this changes (run record handoff-03). A chip timer that models inputs
+  switching together should time the block flat.
 - Output port delays count from the mean early arrival for setup and the mean
   late arrival for hold, with no credit for clock path shared with the launching
-  register. Up to release 1.2 sign-off took that credit against a reference pin,
-  and output slack now reads about 40 ps lower at SS (section Port budgets).
+  register. Up to release 1.2 sign-off took that credit against a reference pin.
+  Without it output slack read about 40 ps lower at SS on route-16
+  (handoff-07), and this was not measured again on route-17.
 - The abstract carries no antenna figures for the pins. The chip's router
   cannot see the block's share of an antenna on a net that crosses the edge.
 - No timing model is written for the shift mode.
-- 2,189 hold buffers remain in the layout, 843 of them on port paths and 869 on
-  SRAM inputs (hold-class report on route-16).
+- 2,533 hold buffers remain in the layout, 1,170 of them on port paths and 358
+  on SRAM inputs (hold-class report on route-17).

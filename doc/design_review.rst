@@ -11,7 +11,8 @@ ER-15 the findings of the review of the plan's ECO readiness for release 1.2.
 Row FR-1 is a finding of the review of the function of release 1.2 against the
 interface. It is closed in metal revision 1 of the 50p block (release 1.4) and
 of the 60p derivative (release 1.5), and in the all-layer sources from commit
-eb66c89, so the next all-layer layouts of both builds carry the repair. Rows
+eb66c89, so the layouts of release 1.6 (route-17 and 60p-route-03) carry the
+repair in every layer. Rows
 MR-1 to MR-13 are the findings of the review of the 50p revision's RTL patch,
 change script and plan section (Dravite-VQE plan, section Metal revision 1)
 against the interface, before its layout was kept, and rows MR-14 and MR-15

@@ -782,6 +782,8 @@ Release     ID          Layout             DEF sha256               FR-1
 1.3 (60p)   0x56510015  60p-route-02       ``8f4df52c...9d0328``    present (run record 60p-function-01)
 1.4         0x56510112  mr1-layout-02      ``c9ace226...25cff158``  repaired (metal revision 1 of route-16)
 1.5 (60p)   0x56510115  mr1-60p-layout-03  ``3769b50c...b34a6d29``  repaired (metal revision 1 of 60p-route-02)
+1.6         0x56510012  route-17           ``60c8a03b...e0830a``    repaired in the sources (all layers)
+1.6 (60p)   0x56510015  60p-route-03       ``c4decd2e...2e3bd9``    repaired in the sources (all layers)
 ==========  ==========  =================  =======================  ===========================================
 
 Release 1.4 is metal revision 1 of the 50p block. It repairs FR-1 (section Known
@@ -821,6 +823,23 @@ mr1-60p-layout-01), its abstract is identical to 60p-route-02's and so to the
 outside the scan chains. A chip that builds both encoders takes release 1.4 in
 the 50p engines and release 1.5 in the 60p engines; both read METAL_REVISION
 = 1, and the lane count in ID tells them apart.
+
+Release 1.6 lays out both builds again in all layers: route-17 for the 50p block
+and 60p-route-03 for the derivative. Besides the repair of FR-1, a control reset
+alone now keeps FRAME_SIZE and the weight tables (Dravite-VQE interface, section
+Control reset alone), and every path between the clocks is timed for the pin
+offset of section Clocks. A chip that holds any earlier release takes it as
+follows.
+
+- Every layer of the block changes, so the block needs a full mask set.
+- The abstract (LEF) is identical to route-16's and so to every earlier
+  release's since 1.1, so the chip's floorplan, grid, pin access and routing
+  blockages stay (``scripts/lef_compare.py``, 0 differences for both builds).
+- Every other view is new, and the chip's checks run again on them. The scan
+  chain order is new, and chain 15 no longer inverts.
+- The chip's clock tree balances both clock pins of each engine to each other,
+  within the offset of section Clocks.
+- ID reads as on releases 1.2 and 1.3 (section Known limits).
 
 
 UHD 60p derivative
@@ -915,10 +934,11 @@ Known limits
   last search cycle, which Dravite-VQE interface, section Enable does not allow.
   Software that clears ENABLE on those releases must therefore expect one more
   block, and the streams to run until it has passed its last search cycle.
-  Releases 1.4 and 1.5 (metal revision 1 of the two builds) repair this.
+  Releases 1.4 and 1.5 (metal revision 1 of the two builds) and release 1.6
+  repair this.
 - METAL_REVISION reads 0 on every all-layer release, so software cannot tell
-  the next all-layer releases, which carry the ENABLE repair, from releases 1.2
-  and 1.3 by ID.
+  release 1.6, which carries the ENABLE repair and keeps the frame
+  configuration over a control reset, from releases 1.2 and 1.3 by ID.
 - Hold at FF has 0.95 ps to spare inside the block (signoff-19), on the path
   from ``scan_in[8]`` into the shift input of
   ``g_lane[17].u_lane.window_pixels[18]``, the first register of chain 8.

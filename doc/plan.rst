@@ -1323,8 +1323,8 @@ scripts are those of route-16, ``make final`` gives route-16's DEF and ``make
 patch stay in eco/, but later sources build no revision.
 
 From commit eb66c89 rtl/ carries the same repair (``enable_clearing`` and
-``cfg_start_enable`` below) with METAL_REVISION at 0, so the next all-layer
-layouts of the 50p block and of the 60p derivative carry it in every layer.
+``cfg_start_enable`` below) with METAL_REVISION at 0, so the layouts of release
+1.6, route-17 and 60p-route-03, carry it in every layer.
 
 The scheduler starts a block at the end of the core cycle in which its start
 condition is true (the start cycle), and that condition reads ENABLE. ENABLE

@@ -20,15 +20,15 @@ Each layout is ``make final`` (route-17) or ``make final VARIANT=60p``
 (60p-route-03) at the flow's eight threads, with no change to the flow, the
 floorplan, the pins or the spare grid. Both took about five minutes.
 
-==========================  ======================  ======================
-Layout                      route-17 (50p)          60p-route-03 (60p)
-==========================  ======================  ======================
-DEF sha256                  ``60c8a03b...43e0830a`` ``c4decd2e...3302e3bd9``
-ECO stage                   clean, nothing changed  clean, nothing changed
-Global route                1 gcell edge over the   1 gcell edge over the
-                            reserve, none short     reserve, none short
-Detailed route              0 violations            0 violations
-==========================  ======================  ======================
+==========================  ========================  ========================
+Layout                      route-17 (50p)            60p-route-03 (60p)
+==========================  ========================  ========================
+DEF sha256                  ``60c8a03b...43e0830a``   ``c4decd2e...3302e3bd9``
+ECO stage                   clean, nothing changed    clean, nothing changed
+Global route                1 gcell edge over the     1 gcell edge over the
+                            reserve, none short       reserve, none short
+Detailed route              0 violations              0 violations
+==========================  ========================  ========================
 
 The ECO stage's views, which carry the 20 ps on the paths between the clocks::
 

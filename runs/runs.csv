@@ -102,3 +102,7 @@ signoff-19,2026-12-24,194379a,signoff run --record on route-17 (SIGNOFF PASS; 28
 60p-signoff-05,2026-12-24,194379a,signoff run --record on 60p-route-03 (SIGNOFF PASS; 28 passed),38.4,0.0,2.9,1 (0 short of tracks),0,14127,68363
 handoff-08,2026-12-23,553055e,make handoff handoff-readback and both check tests on route-17 (all PASS; read-back -2.3 to +1.5 ps at SS; LEF 0 differences against route-16's),30.6,0.0,0.95,,,,
 60p-handoff-02,2026-12-23,553055e,make handoff handoff-readback VARIANT=60p and both check tests on 60p-route-03 (all PASS; read-back -2.3 to +1.4 ps at SS; LEF 0 differences against route-16's),38.4,0.0,2.9,,,,
+signoff-20,2026-12-24,094c78d,make signoff SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 29 passed; 0 of 14 steps failed; same DEF as route-17; 47 min),30.6,0.0,0.95,1 (0 short of tracks),0,12413,60448
+60p-signoff-06,2026-12-24,094c78d,make signoff VARIANT=60p SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 29 passed; 0 of 14 steps failed; same DEF as 60p-route-03; 49 min),38.4,0.0,2.9,1 (0 short of tracks),0,14127,68363
+handoff-09,2026-12-24,094c78d,make handoff handoff-readback and both check tests in the checkout of signoff-20 (all PASS; read-back -2.3 to +1.5 ps at SS; 26 min),30.6,0.0,0.95,,,,
+60p-handoff-03,2026-12-24,094c78d,make handoff handoff-readback VARIANT=60p and both check tests in the checkout of 60p-signoff-06 (all PASS; read-back -2.3 to +1.4 ps at SS; 29 min),38.4,0.0,2.9,,,,

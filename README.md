@@ -7,71 +7,148 @@ forms a structural error of the block and two weights, and sends a weighted bloc
 error to the rate controller as a 64-bit record at once. The errors are pooled into
 64x64-pixel tiles and a frame score for the operator's monitor. The block is flat,
 on ASAP7, with a 1.1 GHz core clock at the slow corner with ageing, 18 SAD lanes,
-about 60,000 standard cells at synthesis and seven single-port SRAMs. Release 1.2
-adds 137 clusters of spare cells and a metal revision field, so that a late change
-can be made in the metal layers alone. Release 1.3 adds the UHD 60p derivative,
-the same RTL at 21 lanes in the same outline and pins (section UHD 60p
-derivative). Release 1.4 is metal revision 1 of the 50p block, which repairs the
-ENABLE defect FR-1 in the metal layers of route-16 (section Metal revision 1 of
-the 50p block).
+about 60,000 standard cells at synthesis and seven single-port SRAMs. The same RTL
+at 21 lanes is the UHD 60p derivative, in the same outline and pins (section UHD
+60p derivative). The block carries 137 clusters of spare cells and a metal
+revision field, so that a late change can be made in the metal layers alone.
+
+Release 1.6 is the current release of both builds. It lays out both again in all
+layers from sources that keep the frame configuration over a control reset alone,
+carry the repair of ENABLE defect FR-1 that releases 1.4 and 1.5 made in metal,
+and are timed for an offset of up to 20 ps between the two clock pins (section
+Release 1.6).
 
 ![Routed layout](doc/images/routed_layout.png)
 
-The picture is the routed layout of run route-16 on the 245.43 x 163.62 um core:
+The picture is the routed layout of run route-17 on the 245.43 x 163.62 um core:
 the four window banks along the north-west, the block buffer at the south-west,
 the row-above and tile buffers on the east edge, and the clock trunk on M6 and M7.
 Each SRAM has its own clock gate beside its clock pin. The spare clusters are
-spread over every row (doc/images/spare_cells.png). The derivative's routed layout, 60p-route-02, is
-doc/images/routed_layout_60p.png.
+spread over every row (doc/images/spare_cells.png). The derivative's routed
+layout, 60p-route-03, is doc/images/routed_layout_60p.png.
 
 ## Targets and results
 
-The RTL was frozen at commit 9e272b5 and changed twice after the freeze: at
-commit 2e41ccc, to give each SRAM its own clock gate (Dravite-VQE plan, section
-SRAM clock gates), and at commit 4cf427c, to read a metal revision field from
-eight tie cells (section ECO readiness). The figures come from the layout
-route-16 (built from commit 0ffe6bb, DEF sha256 `195f3149...5b1e2df`), its full
-sign-off run signoff-13 (recorded with `--record`) in both modes at SS, TT and
-FF, and the project's own reports on that layout (run record route-16).
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit a016f4e (run signoff-14, 32 minutes) built the same DEF byte for byte and gave SIGNOFF PASS (29 passed) with all 12 steps passing (run record release-1.2). Since release 1.2.1 the port budgets count from a clock reference fixed once from route-16 (Dravite-VQE integration notes, section Port budgets). The timing figures below come from signoff-17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 9fdf34f, which built the same DEF and gave SIGNOFF PASS with all 13 steps passing; only hold at FF moved (run record handoff-07). Figures that rest on the SRAMs' typical-only timing views
-(power, drop, paths through the SRAMs) are estimates.
+The figures are those of the 50p block in release 1.6: layout route-17 (built
+from commit eb66c89, DEF sha256 `60c8a03b...43e0830a`), its recorded sign-off
+run signoff-19 in both modes at SS, TT and FF, and the project's own reports on
+that layout (run record route-17). The release run, signoff-20, is `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 094c78d (tag `v1.6`): it built the same DEF byte for
+byte and gave SIGNOFF PASS (29 passed, the record included) with 0 of 14 steps
+failing, in 47 minutes (run record release-1.6). Figures that rest on
+the SRAMs' typical-only timing views (power, drop, paths through the SRAMs) are
+estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 640 cycles per block | 594 | testbench `test=workload`, signoff-13 |
-| Record latency from the last search cycle | at most 16 cycles | 14 | testbench `test=workload`, signoff-13 |
-| Core clock 1.1 GHz at SS 0.63 V 100 C, 5% OCV, +4% ageing | setup slack >= 0 | +29.6 ps | signoff-13 |
-| Hold, fast corner included | hold slack >= 0 | +1.4 ps (FF); +2.8 ps in signoff-13 against the helper's register | signoff-17 |
-| Clock skew, SRAM clock pins included | at most 80 ps | 53.9 ps | clock report |
-| Insertion delay at SS with ageing | at most 350 ps | 270.4 ps | clock report |
-| Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.7% overall, at least 99.5% per gate (35 gates) | clock report |
-| Max transition at SS aged, clock / data | 60 ps / 120 ps | 53.4 ps / 87.5 ps | transition report |
-| Idle standard-cell power against sustained | at most 15% | 7.1% (3.527 mW against 50.005 mW, typical corner) | idle-power report |
-| Idle SRAM power (release 1.1) | at most 1.0 mW | 0.903 mW, leakage alone | idle-power report |
-| Idle whole-block power against sustained (release 1.1) | at most 15% | 7.4% (4.430 mW against 59.800 mW) | idle-power report |
-| Static IR drop per rail, SRAMs at 3 mW | at most 2% | 0.82% VDD, 0.73% VSS | signoff-13 |
-| SLVT share | at most 25% of cells | 5.4% (4,528 of 84,400); 5.5% without the spares | layout checks |
-| Signal layers | M1-M7 | M2-M7, nothing on M8-M9 | signoff-13, layout checks |
+| Sustained rate | at most 640 cycles per block | 594 | testbench `test=workload`, signoff-19 |
+| Record latency from the last search cycle | at most 16 cycles | 14 | testbench `test=workload`, signoff-19 |
+| Core clock 1.1 GHz at SS 0.63 V 100 C, 5% OCV, +4% ageing | setup slack >= 0 | +30.6 ps | signoff-19 |
+| Hold, fast corner included | hold slack >= 0 | +0.95 ps (FF) | signoff-19 |
+| Clock skew, SRAM clock pins included | at most 80 ps | 62.5 ps | clock report |
+| Insertion delay at SS with ageing | at most 350 ps | 281.6 ps | clock report |
+| Clock trunk on M6-M7, root to every clock gate | at least 90% | 99.7% overall, at least 99.1% per gate (35 gates) | clock report |
+| Max transition at SS aged, clock / data | 60 ps / 120 ps | 47.3 ps / 83.4 ps | transition report |
+| Idle standard-cell power against sustained | at most 15% | 7.2% (3.567 mW against 49.705 mW, typical corner) | idle-power report |
+| Idle SRAM power | at most 1.0 mW | 0.903 mW, leakage alone | idle-power report |
+| Idle whole-block power against sustained | at most 15% | 7.5% (4.470 mW against 59.500 mW) | idle-power report |
+| Static IR drop per rail, SRAMs at 3 mW | at most 2% | 0.83% VDD, 0.73% VSS | signoff-19 |
+| SLVT share | at most 25% of cells | 3.8% (3,181 of 84,167); 3.9% without the spares | layout checks |
+| Signal layers | M1-M7 | M2-M7, nothing on M8-M9 | signoff-19, layout checks |
 | Pin edges | streams west, records east, the rest south | all 610 pins on their edges, each within 1 nm of release 1.0 | layout checks, pins check |
-| Utilization at RTL freeze, 3:2 outline | 52% | 52.1% at freeze; 51.8% routed on 245.43 x 163.62 um, 1.5:1 | layout checks |
-| Die area (the outline at RTL freeze) | at most 41,950 um2 | 41,943 um2 (249.75 x 167.94 um) | signoff-13 |
-| Cell count at the set LANES | about 50,000 (LANES 17..24) | 60,199 at LANES 18 (33,417 at 17) | signoff-13, synth-05 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS clean, 0 routing violations | signoff-13 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | signoff-13 |
-| Mutants | 85% all, 70% control | 26 of 30 (86.7%) all, 19 of 20 (95%) control; 3 survivors proved equal from reset, 1 unshown, control survivor 95 caught by the SRAM read check | signoff-13, `make mutant-proofs`, `make sram-read-check` |
-| ECO views against sign-off (release 1.2) | within 1 ps on the 20 worst setup ends at SS and hold ends at FF, both modes | largest difference 0.001 ps (signoff-17) | `make eco-compare` |
-| Spare cells (release 1.2) | about 2% of standard-cell area, a whole cluster within about 20 um of every cell | 137 clusters, 2,466 cells, 269.7 um2 (2.14%); worst distance 19.55 um | layout checks |
+| Utilization at RTL freeze, 3:2 outline | 52% | 52.1% at freeze; 51.7% routed on 245.43 x 163.62 um, 1.5:1 | layout checks |
+| Die area (the outline at RTL freeze) | at most 41,950 um2 | 41,943 um2 (249.75 x 167.94 um) | signoff-19 |
+| Cell count at the set LANES | about 50,000 (LANES 17..24) | 60,448 at LANES 18 | signoff-19 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS clean, 0 routing violations | signoff-19 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.2% branches | signoff-19 |
+| Mutants | 85% all, 70% control | 28 of 30 (93.3%) all, 19 of 20 (95%) control; survivors 4 and 29 proved equal from reset, 16 and 30 proved equivalent by sign-off, 15 set aside, control survivor 96 caught by the SRAM read check | signoff-19, `make mutant-proofs`, `make sram-read-check` |
+| ECO views against sign-off | within 1 ps on the 20 worst setup ends at SS and hold ends at FF, both modes | largest difference 0.001 ps (signoff-20) | `make eco-compare` |
+| Spare cells | about 2% of standard-cell area, a whole cluster within about 20 um of every cell | 137 clusters, 2,466 cells, 269.7 um2 (2.15%); worst distance 19.52 um | layout checks |
 
-The layout carries 2,189 hold buffers (1,717 in route-14), 869 of them on SRAM
-inputs (404) and 843 on port paths (1,041) (run record route-16). Sign-off's
-power figure for the workload is 80.39 mW (80.05 mW in release 1.1).
+The layout carries 2,533 hold buffers (2,189 in route-16): 956 register to
+register, 358 on SRAM inputs, 1,170 on port paths and 49 on scan paths (run
+record route-17). Sign-off's power figure for the workload is 80.12 mW (80.39
+mW in route-16).
+
+## Release 1.6: both builds in all layers
+
+Release 1.6 changes the sources of both builds in three ways and lays each out
+again from synthesis (commit eb66c89).
+
+- FRAME_SIZE and both weight tables are cleared only at a control edge at which
+  both resets are asserted, as at power-up. A control reset alone clears CTRL,
+  STATUS and the AXI4-Lite state and keeps the frame configuration, so a CTRL
+  write that sets ENABLE, dropped by the reset and started again in the first
+  cycle after it, resumes the core with the frame size and tables that software
+  set (Dravite-VQE interface, section Control reset alone). Before, the next
+  frame latched the reset values.
+- rtl/ carries the repair of FR-1 (Dravite-VQE design review) that metal
+  revision 1 made in releases 1.4 and 1.5: a clear of ENABLE is registered one
+  control cycle ahead, and the scheduler's start condition reads it. The metal
+  revision field is 0, as at every all-layer release, so ID reads 0x56510012 on
+  the 50p block and 0x56510015 on the derivative, the same as releases 1.2 and
+  1.3.
+- The functional and shift constraints add 20 ps to the setup and hold
+  uncertainty of every path between `core_clk` and `ctrl_clk`, both ways, so the
+  chip may deliver either clock pin up to 20 ps ahead of the other (Dravite-VQE
+  integration notes, section Clocks).
+
+The testbench gains `test=ctrl_replay` (a CTRL write dropped by a control reset
+and started again in the first cycle after it, with the next frame's records
+checked against the model), `test=ctrl_reset` now expects the configuration to
+stay, and the control-reset sweep of `make function-points` resumes every trial.
+Both bench runs fail on the sources with the old reset of the configuration and
+pass on eb66c89 at 17, 18, 21 and 24 lanes (run record route-17).
+
+Both layouts keep the outline, the 610 pins, the grid, the spare clusters and
+the clock structure, and their abstracts are identical to route-16's
+(`scripts/lef_compare.py`: 0 differences), so the chip's floorplan, pin access
+and routing blockages stay. Every other view is new, and the layers below M1
+change too, so a chip that holds releases 1.2 to 1.5 takes a full mask set for
+the block (Dravite-VQE integration notes, section Releases and revisions).
+
+![Routed layout of the derivative](doc/images/routed_layout_60p.png)
+
+| Figure | route-16 (50p, releases 1.2.1, 1.4) | route-17 (50p, 1.6) | 60p-route-02 (60p, 1.3, 1.5) | 60p-route-03 (60p, 1.6) |
+|---|---|---|---|---|
+| Configuration after a control reset alone | reset values | kept | reset values | kept |
+| FR-1 (sweeps on the sources, 17/18/21/24 lanes) | 3 violations a sweep (repaired in metal by 1.4) | 0 | 3 violations a sweep (repaired in metal by 1.5) | 0 |
+| Offset between the clock pins timed | none | up to 20 ps either way | none | up to 20 ps either way |
+| Rate / latency (testbench) | 594 / 14 | 594 / 14 | 498 / 14 | 498 / 14 |
+| Cells at synthesis (sign-off's count) | 60,176 | 60,448 | 68,210 | 68,363 |
+| Standard cells placed | 84,400 | 84,167 | 95,355 | 95,370 |
+| Setup at SS aged | +29.6 ps | +30.6 ps | +37.4 ps | +38.4 ps |
+| Hold at FF | +1.4 ps | +0.95 ps | +3.1 ps | +2.9 ps |
+| Hold buffers | 2,189 | 2,533 | 2,546 | 3,197 |
+| Clock skew / insertion at SS aged | 53.9 / 270.4 ps | 62.5 / 281.6 ps | 50.5 / 273.0 ps | 52.3 / 272.3 ps |
+| Mean `ctrl_clk` arrival after `core_clk` at SS (hand-off) | 16.0 ps | 0.9 ps | not recorded | 13.0 ps |
+| Max transition, clock / data | 53.4 / 87.5 ps | 47.3 / 83.4 ps | 50.3 / 91.4 ps | 58.0 / 84.0 ps |
+| Sign-off power on the workload (TT) | 80.39 mW | 80.12 mW | 88.29 mW | 88.09 mW |
+| Idle against sustained, standard cells / block (TT) | 7.1% / 7.4% | 7.2% / 7.5% | 6.4% / 6.8% | 6.5% / 6.9% |
+| Static IR drop, VDD / VSS | 0.82% / 0.73% | 0.83% / 0.73% | 0.94% / 0.88% | 0.80% / 0.74% |
+| Utilization with macros | 51.8% | 51.7% | 55.8% | 56.0% |
+| SLVT share | 5.4% | 3.8% | 5.9% | 5.9% |
+| Coverage, lines / branches | 99.9% / 99.0% | 99.9% / 99.2% | 100% / 99.2% | 100% / 99.5% |
+| Mutants, all / control | 26 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | 28 of 30 / 19 of 20 |
+
+The release runs are `make signoff SIGNOFF_FLAGS=--release` (signoff-20) and
+`make signoff VARIANT=60p SIGNOFF_FLAGS=--release` (60p-signoff-06) from clean
+checkouts of commit 094c78d (tag `v1.6`): each built the DEF of its recorded run
+(signoff-19, 60p-signoff-05) byte for byte and gave SIGNOFF PASS (29 passed, the
+record included) with 0 of 14 steps failing, in 47 and 49 minutes side by side.
+In the same checkouts `make handoff handoff-readback` with both check tests
+(handoff-09, 60p-handoff-03) passed every check, with the read-back within -2.3
+to +1.5 ps of flat timing at SS, -0.3 to +1.5 at TT and -0.3 to +1.2 at FF (run
+record release-1.6). The route-16 and 60p-route-02 figures are those of releases
+1.2.1 and 1.3; route-17's and 60p-route-03's come from the recorded runs and the
+project's reports, which the release runs repeated line for line.
 
 ## Release 1.5: metal revision 1 of the UHD 60p derivative
 
 Release 1.5 (tag `v1.5`, commit 0b8e1b2) repairs FR-1 in the metal layers of
 60p-route-02 alone with the 50p revision's RTL patch at 21 lanes, and reads ID
-0x56510115. `make <target> VARIANT=60p REVISION=1` builds it under
-build/60p/r1/; `make final VARIANT=60p` still gives 60p-route-02's DEF
+0x56510115. At that commit `make <target> VARIANT=60p REVISION=1` builds it under
+build/60p/r1/, `make final VARIANT=60p` gives 60p-route-02's DEF
 (`8f4df52c...9d0328`, checked by every revision build), and the 50p revision
 rebuilt from the shared change script gives its DEF byte for byte
 (`c9ace226...25cff158`). The change rewires 11 spare cells of `spare_1_13`
@@ -126,9 +203,11 @@ the register bank registers such a clear one control cycle ahead
 (clearing OR control reset). The RTL change is a patch in eco/ applied to a copy
 of the sources, and the layout change is a script in eco/ that rewires nine spare
 cells of clusters `spare_0_10` and `spare_2_10` in a copy of route-16's routed
-database (Dravite-VQE plan, section Metal revision 1). rtl/ and every script of
-the base are unchanged, so `make final` still gives route-16's DEF, and
-`make <target> REVISION=1` builds and checks the revision under build/r1/.
+database (Dravite-VQE plan, section Metal revision 1). At commit 0b8e1b2 (tag
+`v1.5`), where rtl/ and every script of the base are route-16's, `make final`
+gives route-16's DEF and `make <target> REVISION=1` builds and checks the
+revision under build/r1/. Later sources build no revision, and the scripts and
+patches stay in eco/.
 
 ![Routed layout of metal revision 1](doc/images/routed_layout_r1.png)
 
@@ -183,7 +262,7 @@ ci21) passed its 5 steps in 779 s.
 | Coverage, lines / branches | 99.9% / 99.0% | 99.9% / 99.0% |
 | Mutants, all / control | 26 of 30 / 19 of 20 | 26 of 30 / 19 of 20, the same draw and survivors |
 
-The route-16 figures are those of the table above (signoff-17 and the reports
+The route-16 figures are those of release 1.2.1 (signoff-17 and the reports
 on route-16). The revision's come from its recorded sign-off run
 mr1-signoff-01 (recorded from the working tree that is commit d975540) and the
 project's reports on
@@ -193,9 +272,8 @@ hold-buffer figures move by less than their last digit. The one new sink on the
 clock tree is the spare flop that holds `enable_clearing`; it is not a scan flop,
 so that logic is not covered by scan test.
 
-FR-1 stays open in the all-layer sources (rtl/), which take the patch at their
-next all-layer release, and in the UHD 60p derivative (release 1.3) until it
-takes the same revision.
+Release 1.5 took the same revision on the UHD 60p derivative, and release 1.6
+carries the repair in the all-layer sources of both builds.
 
 ## UHD 60p derivative (release 1.3)
 
@@ -212,18 +290,17 @@ per block and the die at most 41,950 um2. No RTL file changed. ID reads
 views keep the cell name `dravite_vqe` (Dravite-VQE integration notes, section
 UHD 60p derivative).
 
-![Routed layout of the derivative](doc/images/routed_layout_60p.png)
-
-The picture is the derivative's routed layout, 60p-route-02: the macros where
-the 50p block has them, and the lane array in the middle of the core, denser.
+The derivative's layout of release 1.3, 60p-route-02, has the macros where the
+50p block has them, and the lane array in the middle of the core, denser (the
+picture in section Release 1.6 is its successor, 60p-route-03).
 
 `make <target> VARIANT=60p` builds and checks the derivative under build/60p/
 with its design description (design_60p.json, the same files with
 `VQE_LANES=21`), its sign-off configuration (signoff/dravite_vqe_60p.toml) and
-its clock reference (constraints/clock_reference_60p.tcl). `make <target>`
-alone builds the 50p block as released: clean builds of commit f879f0d (the
-last change to a shared flow script) and of commit 299468c gave route-16's DEF
-byte for byte (`195f3149...5b1e2df`). The derivative's
+its clock reference (constraints/clock_reference_60p.tcl). At release 1.3
+`make <target>` alone still built the 50p block as released: clean builds of
+commit f879f0d (the last change to a shared flow script) and of commit 299468c
+gave route-16's DEF byte for byte (`195f3149...5b1e2df`). The derivative's
 release run, 60p-signoff-03, is `make signoff VARIANT=60p SIGNOFF_FLAGS=--release`
 from a clean checkout of commit adabd92: SIGNOFF PASS (29 passed, the record
 included) and 0 of 13 steps failed, in 108 minutes on a machine shared with the
@@ -237,7 +314,7 @@ to +1.6 ps of flat timing at SS, -0.1 to +1.2 at TT and -0.2 to +0.9 at FF, and
 the abstract identical to the 50p block's (run records 60p-route-01,
 60p-function-01 and 60p-handoff-01).
 
-The 50p figures are those of the table above (route-16, signoff-13 and
+The 50p figures are those of release 1.2.1 (route-16, signoff-13 and
 signoff-17). The derivative's come from 60p-route-02 and its release run
 60p-signoff-03, whose sign-off figures equal those of 60p-signoff-02.
 
@@ -277,183 +354,92 @@ stage now buffers such a port, and the 50p block passes through it unchanged.
 
 ## Status
 
-Release 1.4 (tag `v1.4`) is metal revision 1 of the 50p block: FR-1 repaired in
-the metal layers of route-16, proved equal to the patched RTL, signed off under
-the release bars from a clean checkout and handed off with its models read back
-(section Metal revision 1 of the 50p block).
-Both runs used commit 9a5d72d (mr1-signoff-02, mr1-handoff-01); the later
-commits add documents only. Release 1.5 (tag `v1.5`, commit 0b8e1b2) is the same repair on the 60p derivative (section Release 1.5). FR-1 stays open only in the all-layer sources (rtl/), which take the patch at their next all-layer release.
+Release 1.6 (tag `v1.6`) is the current release of both builds: route-17 for the
+50p block and 60p-route-03 for the UHD 60p derivative, laid out in all layers
+from commit eb66c89 and signed off under the release bars from clean checkouts
+(section Release 1.6). Both release runs and both hand-offs used commit 094c78d; the later commits add
+documents, pictures and records. signoff/pending is empty.
 
-Release 1.3 (tag `v1.3`) adds the UHD 60p derivative, signed off
-under the release bars from a clean checkout (60p-signoff-03) and handed off
-(60p-handoff-01), on the 50p block's outline and pins with the locked testbench
-unchanged; the 50p block builds as released. Both runs used commit adabd92, and
-the tagged commit adds only documents and the tools note to it. Release 1.2 is
-signed off and handed off. Release 1.2.1 (tag `v1.2.1`, commit 9fdf34f) keeps route-16 and adds its hand-off: signoff-17, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 9fdf34f, gave SIGNOFF PASS and 0 of 13 steps failed, and handoff-07, `make handoff handoff-readback` from a clean checkout of the same commit, wrote every view and read all three models back (run record handoff-07). signoff/pending is empty. One functional defect is open (FR-1, below).
+Closed in release 1.6:
 
-Closed:
+- A control reset alone keeps FRAME_SIZE and both weight tables, which only both
+  resets together clear, so a CTRL write replayed after the reset resumes the
+  core with the configuration that software set. `test=ctrl_replay` and the
+  resumed control-reset sweeps fail on the old reset and pass now, at 17, 18,
+  21 and 24 lanes (run record route-17). The interface and integration notes
+  state the behaviour (Dravite-VQE interface, sections Registers, Resets and
+  Control reset alone).
+- FR-1 is repaired in rtl/ and so in both all-layer layouts: the ENABLE sweeps
+  pass with 0 violations at 17, 18, 21 and 24 lanes, by a write and by a control
+  reset. The flop that registers the clear is now a scan flop (chain 15).
+- The two clock pins may be up to 20 ps apart either way at every corner. The
+  functional and shift constraints time every path between the clocks with that
+  offset, sign-off and the hand-off SDCs carry it, and the integration notes
+  give the offset and ask the chip to balance both pins of an engine to each
+  other (Dravite-VQE integration notes, section Clocks).
+- Six statements of the interface and the plan that did not match the design
+  (write strobes, the ENABLE clear, the record latency of 13 cycles at 17 lanes
+  and 14 at 18 to 24, FRAME_CYCLES, FRAME_DONE and `cur_tready`).
 
-- Metal revision 1 of the 50p block (release 1.4): the RTL patch and change
-  script in eco/, reviewed before the layout was kept (Dravite-VQE design
-  review, rows MR-1 to MR-13), with the clear of ENABLE registered a cycle ahead
-  in a spare flop because the review's combinational form missed setup by
-  257.7 ps once routed. The ENABLE sweeps pass with 0 violations at 17, 18, 21
-  and 24 lanes on the patched copy and at 18 on the routed netlist, every held
-  block resumes with the records of a run without the clear, the testbench
-  passes all ten runs with revision 1, and route-16's base layers, pins,
-  placement, clock tree and supply grid are kept (run records mr1-layout-01 and
-  mr1-function-01).
-- The UHD 60p derivative at 21 lanes (section UHD 60p derivative): the plan's
-  section with the lane count from the pass table and the size corrected to the
-  first synthesis (68,217 cells), its review (Dravite-VQE design review, rows
-  UR-1 to UR-13, UR-2 and UR-8 open), the locked testbench passing all ten runs
-  at 21 lanes and still at 17, 18 and 24, 498 cycles per block against 533 and
-  a latency of 14, coverage and the mutant bars at 21 lanes with no new
-  survivor, the layout on the 50p outline with every pin within 1 nm of release
-  1.0, SIGNOFF PASS under the release bars, and the hand-off read back at SS, TT
-  and FF.
-- The ECO stage buffers a port that meets logic with no buffer, which sign-off's
-  electrical check found on the derivative's first layout (run record
-  60p-route-01).
-- The specification (Dravite-VQE plan and Dravite-VQE interface, in doc/), the
-  review table with every finding's test or run (Dravite-VQE design review, rows
-  ER-1 to ER-15 for the ECO readiness of release 1.2 and GR-1 to GR-11 for the
-  SRAM clock gates), and the reference model with its cases (model/,
-  tests/cases/).
-- The RTL at full size with LANES set to 18 from the first synthesis count, passing
-  all ten testbench runs at 17, 18 and 24 lanes with the testbench unchanged.
-- The metal revision field in ID bits 15:8, read from eight tie-low cells that the
-  flow keeps under their names; ID reads 0x56510012 (run record revision-field).
-- Spare cells: 137 clusters of 18 LVT cells with tied inputs, fixed and dont_touch
-  from the floorplan to the GDS, on no scan chain and with no clock, held by the
-  layout checks (`make spare-checks-test` shows them failing on a moved cell, a
-  removed cell and a hole; run record spares-01).
-- The ECO stage's timing views read sign-off's slack: 0.001 ps at most on the 20
-  worst setup ends at SS and the 20 worst hold ends at FF of each mode (run
-  record eco-02), held by `make eco-compare`, a step of `make signoff`.
-- The metal-only change stage, shown once on a planted change (revision 1 and an
-  interrupt term through a spare NOR2): base layers equal to the base GDS by XOR,
-  the changed netlist proved equal to the patched RTL, the ECO views clean at SS
-  aged and FF in both modes, sign-off's frozen check passing, and each check seen
-  to fail on a bad input, a moved cell among them (run record metal-eco-01). Its
-  layout is not released.
-- SRAM clock gating: a gate in each SRAM wrapper, enabled by the macro's chip
-  enable, sized to ICGx8DC SLVT and fed two levels above the nearest ungated
-  register leaf. The SRAM read check (`make sram-read-check`) keeps the old
-  models' check that read data is taken only in the cycle after a read, and fails
-  on five planted bad takes (run record sram-gates-function).
-- Constraints for both modes, scan (16 chains, stitched again by clock gate and
-  leaf after the tree and flushed in the scan shift simulation), the clock tree
-  with its M6-M7 trunk, the derived 52% outline, routing, the post-route ECO stage
-  (run records eco-01 and eco-02) and GDS.
-- Release 1.1's worst path: its 41 ps between launch and capture under lane 3's
-  gate is the OCV derate on one unshared leaf stage, and the tree stage costs it
-  8.5 ps; the tree was left as it is (run record cts-02).
-- The pins of release 1.0, generated from its placed layout and placed before
-  the pin placer, held by `make pins-check` (run record route-14).
-- Mutants: 26 of 30 over all modules and 19 of 20 in control logic; survivors 4,
-  29 and 30 are proved equal to the RTL from a legal reset (run record mutants).
-- Hand-off views of route-16 (`make handoff`) from a clean checkout, with port
-  delays counted from a clock reference fixed once from the layout, so that the
-  hand-off SDCs agree with the mode SDCs by construction (every SDC check at SS,
-  TT and FF agrees to 0.0 ps against a limit of 0.5 ps, and fails on a 1 ps
-  shift of one port's delay). Their read-back under a chip-side top at SS, TT and FF, the top derated
-  per corner, is within -2.7 to +1.5 ps of flat timing. The abstract is identical
-  to release 1.1's (Dravite-VQE integration notes, run record handoff-07).
-- A whole UHD frame (240 x 135 blocks) and the all-extreme frame at 18 lanes,
-  checked without the model: record order and coordinates, coherence from each
-  block's neighbours, tile sums and counts, `rec_tlast` and FRAME_SCORE; 593.2
-  cycles per block, about 100 s (`make uhd-frame`, a step of `make signoff`;
-  `make uhd-frame-test` plants five bad records and each fails; run record
-  uhd-frame).
-- STATUS.RUNNING follows START by 2 core cycles and ENABLE by 1, so a read issued
-  after the write's response always sees the new value, while a read whose AR
-  handshake completes on the same edge as START's response can read RUNNING 0
-  (Dravite-VQE interface, section Requests that meet; `make function-points`).
+Closed earlier and still true: the specification, the review table and the
+reference model; the RTL at full size; scan (16 chains, flushed by the scan
+shift simulation); the clock tree with its M6-M7 trunk; SRAM clock gating with
+the SRAM read check; the spare clusters and the metal revision field with
+their checks; the ECO stage and its views (`make eco-compare`); the pins of
+release 1.0 (`make pins-check`); the UHD frame run; the hand-off with its
+read-back; and the metal-only change stage, whose releases 1.4 and 1.5 build
+at commit 0b8e1b2.
 
 Open and noticed:
 
-- The derivative's utilization is 55.8% on the 50p outline, against the
-  requirements' 52% at RTL freeze. The derivative's die limit fixes that outline,
-  and 52% at 21 lanes would need about 43,130 um2 of core, so this stays open
-  (design review UR-2). Sign-off does not judge utilization, so it has no
-  pending row.
-- The derivative's views carry the cell name `dravite_vqe`, as the 50p block's
-  do, and their abstracts are identical. A chip holds one build or the other;
-  the sets are told apart by their SHA256SUMS and by ID, and none is renamed
-  (design review UR-8).
-- At 21 lanes a frame one block wide runs at 546 cycles per block, above the
-  derivative's 533; frames two or more blocks wide run at 522 or less.
-- The context half of mutant 13's proof, which closes in about 3 minutes at 18
-  lanes, gave no answer within its 30 minutes at 21 lanes. Sign-off sets that
-  mutant aside at 21 lanes, so the derivative's proof list leaves it out and
-  `make mutant-proofs VARIANT=60p` prints it as undecided (run record
-  60p-function-01).
-- The derivative's register-to-register hold buffers doubled (871 against 444)
-  with 13% more registers, and which register pairs took them was not traced.
-- Timing repair in placement can take a port's buffer out, as it did on the
-  derivative; the ECO stage repairs it after routing, and placement itself was
-  not changed.
-
-- Functional defect FR-1 (Dravite-VQE design review) is repaired in release 1.4
-  only. The all-layer sources (rtl/) and the 60p derivative still start a block
-  whose start cycle ends on the edge at which a clear of ENABLE takes effect, and
-  `make function-points` on rtl/ reports FAIL for it at 17, 18, 21 and 24 lanes,
-  3 of about 1,000 to 1,250 swept clears at each, by a write and by a control
-  reset (run record mr1-function-01). rtl/ takes the patch in eco/ at its next
-  all-layer release.
-- The spare flop that holds `enable_clearing` in release 1.4 is not a scan
-  flop, so that logic is not covered by scan test, and no fault coverage was
-  computed for the block.
-- At 18 lanes a frame one block wide runs at 642 cycles per block, above the
-  640-cycle limit; frames two or more blocks wide run at 618 or less, and the
-  integration notes state that (section Throughput).
-- Hold at FF has 1.4 ps on scan inputs into the first register of their chains
-  (functional mode): 2.8 ps in signoff-14 against the register that the helper
-  picked, and 6.1 ps in release 1.1. The flow's hold repair read them above its
-  10 ps margin on estimated wires, and the ECO stage repairs misses only. No
-  margin was added (run records route-16 and handoff-07).
-- Output port slack now counts from the mean arrival without credit for the
-  clock path shared with a reference pin, about 40 ps less at SS than in
-  release 1.2's sign-off; every output keeps at least 26 ps of hold at FF.
-- Hold buffers rose from 1,717 to 2,189. The SRAM class doubled (404 to 869),
-  mostly on banks S0 and S1, whose clock pins arrive 35 and 19 ps later than in
-  route-14, and on the block buffer, which was not traced; register to register
-  went from 232 to 444 (run record route-16).
-- Bank S0's SRAM gate is fed through a repeater, as the tree step adds one on a
-  feed longer than 100 um; its pin arrives at 262.6 ps, the latest SRAM pin.
-- The testbench's lock was lifted for release 1.4, whose only change to the bench
-  is that the expected METAL_REVISION comes from the build (`git diff v1.3 --`
-  on tb/vqe_tb.sv, tb/vqe_tb_*.svh, tb/vqe_sram_activity.svh, tb/scan_shift_tb.sv,
-  tb/xcheck_tb.sv, tb/models/ and tests/cases shows nothing else). Meanwhile the
-  lock holds the two limits files and tests/cases only.
+- ID cannot tell release 1.6 from releases 1.2 and 1.3: METAL_REVISION is 0 at
+  every all-layer release, so the 50p block reads 0x56510012 and the derivative
+  0x56510015 as before. Software that must know whether the configuration
+  survives a control reset, or whether FR-1 is repaired, cannot learn it from
+  the block.
+- How much offset between the clock pins the layouts take beyond the 20 ps
+  that they are timed for was not measured.
+- Hold at FF has 0.95 ps on the 50p block, on `scan_in[8]` into the shift
+  input of the first register of its chain (functional mode), the class that
+  bound release 1.2.1 at 1.4 ps. The flow's hold repair read it above its
+  margin on estimated wires, and the ECO stage repairs misses only. No margin
+  was added.
+- Hold buffers rose to 2,533 on the 50p block and 3,197 on the derivative
+  (2,189 and 2,546 before). The paths between the clocks need 20 ps more hold
+  now, but which register pairs took the register-to-register buffers (956 and
+  1,297) was not traced.
+- The derivative's largest clock transition is 58.0 ps against 60 ps, on the
+  feed to bank S0's gate, which has a repeater; the 50p block's feeds have none
+  in route-17.
+- The derivative's utilization is 56.0% on the 50p outline, against the
+  requirements' 52% at RTL freeze; 52% at 21 lanes would need about 43,130 um2
+  of core (design review UR-2). Its views carry the cell name `dravite_vqe`, as
+  the 50p block's do (UR-8).
+- A frame one block wide runs at 642 cycles per block at 18 lanes (limit 640)
+  and 546 at 21 (limit 533); frames two or more blocks wide meet both.
+- The context half of mutant 13's proof gave no answer within 30 minutes at 21
+  lanes, and mutant 15 (the test enable of SAD lane 2's clock gate held high)
+  is not shown. Control mutant 96 (the upper vector's y loaded at every edge,
+  95 in earlier draws) survives sign-off's bench; the SRAM read check, outside
+  that bench, catches it.
+- Output port slack counts from the mean arrival without credit for the clock
+  path shared with a reference pin, and the timing models' clock-to-output arcs
+  carry no derate (Dravite-VQE integration notes).
+- Gates that synthesis writes with two inputs on one net were counted on
+  route-14 only (13,142 after routing).
+- The hand-off GDS differs between clean builds in its date fields; every other
+  view and the DEF are equal. The read-back leaves the 274 spare flops' tied
+  clocks out of its check_setup count.
 - Open review findings (Dravite-VQE design review): no per-lane spare report,
-  little hold capacity among the spares near the SRAM pins (no delay cells), the
-  ECO comparison not covering SS hold and FF setup, and the power rails below M7
-  not compared by the revision checks. Release 1.4 now shows a spare register
-  added in control logic and a released revision's hand-off deltas.
-- Synthesis writes 13,336 gates with two inputs on one net, for area (an AO32x1
-  wired as an AO22), and 13,142 remain after routing in route-14. Sign-off and
-  the timing models time those inputs one at a time; the router times them as
-  switching together in placement and repair (run record handoff-03).
-- Mutant 15 (13 in release 1.0; the test enable of SAD lane 2's clock gate held
-  high) is not shown: the context half of its proof passes, the lane half gave no
-  answer (run record mutants).
-- Control mutant 95 (the upper vector's y loaded at every edge) survives in
-  sign-off since the SRAM clocks are gated: the row-above data now holds until
-  the same word is written back. The SRAM read check catches it, but that check
-  is outside sign-off's bench, and no port test shows it.
-- The timing models' clock-to-output arcs carry no derate, and the chip derates
-  the block's instance at each corner (run records handoff-01 and handoff-03).
-- ID does not tell all-layer releases apart: releases 1.1 and 1.2 both read
-  0x56510012.
+  little hold capacity among the spares near the SRAM pins, and the ECO
+  comparison not covering SS hold and FF setup.
 - The ASAP7 technology LEF has no antenna rules and no diode cell, so sign-off's
-  antenna check has nothing to judge (not applicable in signoff-13).
-- Global routing leaves 2 gcell edges over the router's reserve, none short of
-  tracks.
-- The idle SRAM figure is almost all leakage (0.903 of 1.0 mW) from typical-only
-  views, and the idle run never runs a block first, so the gates closing after
-  traffic are seen only in the sustained run.
+  antenna check has nothing to judge. Global routing leaves 1 gcell edge over
+  the router's reserve, none short of tracks. The idle SRAM figure is almost all
+  leakage from typical-only views.
+- The testbench is not locked: the lock holds the two limits files and
+  tests/cases only. Release 1.6 changes the bench's expectation after a control
+  reset and adds `test=ctrl_replay`.
 
 ## Building and testing
 
@@ -467,7 +453,7 @@ environment and HOME, on a machine shared with the derivative's release run and
 hand-off.
 
 `make signoff` rebuilds every stage from an empty build folder to GDS, the ECO
-stage included, and then runs its thirteen steps, each even when an earlier one
+stage included, and then runs its fourteen steps, each even when an earlier one
 failed:
 
 1. `signoff-full`, the sign-off command in full (35 minutes at eight jobs in
@@ -485,7 +471,10 @@ failed:
 10. `sram-read-check`, the SRAM read check on the RTL;
 11. `pins-check`, every signal pin within 1 nm of release 1.0;
 12. `eco-compare`, the ECO stage's views against this sign-off run;
-13. `uhd-frame`, a whole UHD frame and the all-extreme frame on the RTL.
+13. `uhd-frame`, a whole UHD frame and the all-extreme frame on the RTL;
+14. `function-points`, the ENABLE sweeps by a write and by a control reset, with
+    every held frame resumed, STATUS.RUNNING after a write, and the rate by frame
+    width.
 
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. Built pictures
 stay in build/; `make doc-pictures` copies them into doc/images without date
@@ -501,7 +490,7 @@ spare-picture`, `make clock-branch` (one gate's branch and one path's clock),
 sim-lanes18` and `make sim-lanes24` (the testbench at other lane counts, outside
 sign-off), `make sram-read-check-test` (the SRAM read check on planted bad
 takes), `make uhd-frame-test` (five planted bad records), `make function-points`
-(the ENABLE clear at a block start, which fails on defect FR-1, STATUS.RUNNING
+(the ENABLE clear at a block start by a write and by a control reset, STATUS.RUNNING
 after a write, and the rate by frame width) and `make function-points-test`,
 `make clock-reference` (the clock reference of a new layout, to be committed),
 `make handoff-compare HANDOFF_BASE=...` (the abstract and clock arrivals against
@@ -512,18 +501,12 @@ build/60p/ with its own design description, sign-off configuration and clock
 reference (section UHD 60p derivative). `make sim-lanes21` runs the testbench at
 21 lanes, and `make function-points` covers 21 lanes against 533 cycles per block.
 
-`REVISION=1` builds metal revision 1 of the 50p block under build/r1/ (section
-Metal revision 1 of the 50p block). `make final REVISION=1` builds the base in
-build/ first, checks its DEF against route-16's and makes the change on a copy
-of its routed database; `make signoff REVISION=1` runs twenty steps, the base's
-thirteen and `revision-xor` (base layers against route-16's GDS),
-`revision-views` (the ECO views, with the paths through the start condition's
-input), `revision-equiv` with `revision-equiv-base-test` and
-`revision-equiv-field-test` (the changed netlist against the patched copy, and
-against route-16's sources and the field's patch alone, where it must fail),
-`function-points` on the patched copy and `function-points-netlist` (the ENABLE
-sweeps on the routed netlist, also on route-16's with plain `make
-function-points-netlist`). The tools that run each step are listed in
+`REVISION=1` built metal revision 1 of each build (releases 1.4 and 1.5) from
+commit 0b8e1b2 (tag `v1.5`), where `make signoff REVISION=1` ran twenty steps
+(sections Metal revision 1 of the 50p block and Release 1.5). The sources have
+changed since, so this tree stops with an error on it; the change scripts,
+patches and revision configurations stay in eco/, design_r1.json,
+design_60p_r1.json and signoff/, outside the build and CI. The tools that run each step are listed in
 tools/README.rst.
 
 ## Hand-off
@@ -681,6 +664,7 @@ closes.
 | scripts/ | the project's own checks and reports |
 | tools/ | everything that names the team's tools |
 | signoff/ | the sign-off configurations of both builds, the locked limits and the pending list |
+| eco/ | the RTL patch and change scripts of metal revision 1 (releases 1.4 and 1.5), which build at commit 0b8e1b2 |
 | runs/ | the run table, the recorded sign-off figures and a record of each run that decided something |
 | tests/mutants/ | the proofs of the mutants that no port shows |
 | tests/sram/ | the SRAM read check's targets and its planted bad takes |

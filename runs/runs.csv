@@ -106,3 +106,4 @@ signoff-20,2026-12-24,094c78d,make signoff SIGNOFF_FLAGS=--release from a clean 
 60p-signoff-06,2026-12-24,094c78d,make signoff VARIANT=60p SIGNOFF_FLAGS=--release from a clean checkout (SIGNOFF PASS; 29 passed; 0 of 14 steps failed; same DEF as 60p-route-03; 49 min),38.4,0.0,2.9,1 (0 short of tracks),0,14127,68363
 handoff-09,2026-12-24,094c78d,make handoff handoff-readback and both check tests in the checkout of signoff-20 (all PASS; read-back -2.3 to +1.5 ps at SS; 26 min),30.6,0.0,0.95,,,,
 60p-handoff-03,2026-12-24,094c78d,make handoff handoff-readback VARIANT=60p and both check tests in the checkout of 60p-signoff-06 (all PASS; read-back -2.3 to +1.4 ps at SS; 29 min),38.4,0.0,2.9,,,,
+ci22,2026-12-24,1731822,.ci/run from a clean checkout with an empty environment and HOME (5 passed; 554 s),,,,,,,

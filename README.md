@@ -448,9 +448,8 @@ sign-off command on the lock, the design description, the testbench, coverage an
 mutants, the flow through detailed placement with its own checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off run on
 the placed DEF, and the floorplan and scan check, all on the 50p block. It took
-16 minutes (945 s, run ci19) from a clean checkout of adabd92 with an empty
-environment and HOME, on a machine shared with the derivative's release run and
-hand-off.
+9 minutes (554 s, run ci22) from a clean checkout of 1731822 with an empty
+environment and HOME.
 
 `make signoff` rebuilds every stage from an empty build folder to GDS, the ECO
 stage included, and then runs its fourteen steps, each even when an earlier one
